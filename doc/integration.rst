@@ -1,0 +1,151 @@
+Chip integration
+================
+
+``mle`` is delivered as a flat hard macro, placed 16 times on the chip. The NoC bridges abut its
+west edge (stream input) and east edge (stream output), and the register fabric reaches its west
+edge from far away. The ports and their behaviour are specified in interface.rst, the layout in
+plan.rst.
+
+
+Views
+-----
+
+The Makefile builds every view from a clean checkout.
+
+=========  =====================================================================================
+View       Content
+=========  =====================================================================================
+GDS        Routed layout merged with the standard cells and the SRAM macros.
+LEF        Outline, pins, and obstructions on M1 to M9 except over the keep-out square.
+Liberty    Timing model of the block at SS (0.63 V, 100 C) and at FF, from the routed layout.
+Netlist    Final routed Verilog netlist with the scan chains stitched.
+SPEF       Parasitics extracted from the routed layout, for each corner.
+SDC        Constraints of the block in ``func`` and ``shift`` mode.
+=========  =====================================================================================
+
+The SRAM macro has only a typical timing model. The block's Liberty views derate it as the sign-off
+does, and figures that depend on it are estimates.
+
+==============================  ===============
+Figure                          Value
+==============================  ===============
+Width x height                  to be entered
+Cell count, routed              to be measured
+Power at the workload           to be measured
+``clk`` insertion delay         to be measured
+``axil_clk`` insertion delay    to be measured
+==============================  ===============
+
+
+Pins
+----
+
+=====  ============================================================  ==========
+Side   Ports                                                         Layers
+=====  ============================================================  ==========
+West   stream input, AXI4-Lite, ``axil_clk``, ``axil_rst_n``,        M4, M6
+       ``test_mode``, ``scan_en``, ``scan_in[15:0]``
+East   stream output, ``scan_out[15:0]``                             M4, M6
+South  ``clk``, ``rst_n``                                            M5
+North  none
+Top    ``VDD``, ``VSS``                                              M9
+=====  ============================================================  ==========
+
+The exact pin positions are in the LEF.
+
+The delays are the external part of each path, counted from the edge of the port's clock at the
+block's clock port. Every minimum delay is 0.
+
+=====================  ===============  ===========  ============  ===================  ========
+Ports                  Clock            Input (max)  Output (max)  Driver               Load
+=====================  ===============  ===========  ============  ===================  ========
+``s_axis_*``           ``clk``          320 ps       320 ps        BUFx2_ASAP7_75t_R    4 fF
+``m_axis_*``           ``clk``          285 ps       285 ps        BUFx2_ASAP7_75t_R    4 fF
+``s_axil_*``           ``axil_clk``     710 ps       710 ps        BUFx2_ASAP7_75t_R    8 fF
+``clk``, ``axil_clk``                                              BUFx4_ASAP7_75t_R
+all, ``shift`` mode    both             3.0 ns       3.0 ns        BUFx2_ASAP7_75t_R    4 fF
+=====================  ===============  ===========  ============  ===================  ========
+
+
+Clocks
+------
+
+The chip supplies ``clk`` at 709 ps and ``axil_clk`` at 1,418 ps, divided from the same source, so
+that every rising edge of ``axil_clk`` coincides with a rising edge of ``clk``. The block has no
+synchronizers between them and times every crossing as one ``clk`` period. The chip must deliver the
+two clocks to the block's ports with aligned edges. Any skew between the two ports adds to the
+crossing paths and is covered only by the block's clock uncertainty (21 ps setup, 8 ps hold).
+Inside, the ``axil_clk`` tree is delayed at its root to match the mean ``clk`` latency.
+
+In ``shift`` mode both clocks run at 10 ns.
+
+
+Reset sequencing
+----------------
+
+Both resets are active low and may be asserted asynchronously, alone or together. Each must be held
+for the minimum length given in interface.rst while its clock runs. The stream peers must be reset
+with ``rst_n`` and the AXI4-Lite master with ``axil_rst_n``. The release order is free.
+
+After power-up, both resets are asserted together, which also clears the command state of both
+domains. After their release the host loads the coefficient packet, waits for STATUS.COEF_VALID,
+writes CTRL with ENABLE = 1 and the loop length, and starts sending points. After a core reset alone
+the coefficients must be loaded again. After an AXI4-Lite reset alone, ENABLE must be written again
+before queued batches start.
+
+In ``test_mode`` the synchronizers are bypassed and the reset ports act directly.
+
+
+Keep-out
+--------
+
+A 40 x 40 um square centred at (W/3, H/4) from the block's south-west corner is reserved for the
+chip's thermal and supply monitor. At the planning outline it spans x 85.3 to 125.3 um and y 32.65
+to 72.65 um. The frozen figures follow the outline.
+
+The block has no cells, no fill and no wiring of its own in the square on any layer, M1 to M9. Its
+placement blockage extends 2 um around the square. The M8 and M9 mesh of the block stops at the
+square's edge, which leaves an opening through which the monitor's supply and signals can leave
+upwards. The LEF shows the square free of obstruction on every layer. The chip places the monitor in
+the square as an instance that overlaps the block's outline there, and connects it through the
+opening. The block's sign-off runs without the monitor.
+
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the M9 straps of the block's mesh, in pairs at a pitch of 21.6 um. The block
+is signed off with its supply fed at points on those straps at a pitch of 43.2 um in both
+directions, which stands for the crossings of the chip's top-level grid. The chip must feed every
+second M9 pair at least at that pitch, or the block's drop figure does not hold.
+
+The block's static drop is at most 3% of the supply on each net, measured from those feed points,
+with each SRAM at 2 mW and the rest at the power of the sustained workload. Drops in a hierarchy
+add. The chip's own grid, from its supply to the feed points, therefore needs a share of its own
+within the chip's total budget. The block's 3% is its whole share, and the chip must not count on
+any margin from it.
+
+==============================  ===============
+Figure                          Value
+==============================  ===============
+Block power at the workload     to be measured
+Static drop, ``VDD``            to be measured
+Static drop, ``VSS``            to be measured
+==============================  ===============
+
+
+Scan
+----
+
+The block is full scan with 16 chains. Chain k runs from ``scan_in[k]`` on the west edge to
+``scan_out[k]`` on the east edge. Chain 0 holds the ``axil_clk`` registers and chains 1 to 15 the
+``clk`` registers, and no chain mixes clocks. ``test_mode`` and ``scan_en`` are 1 for shift, and
+both clocks run at 10 ns. Clock gates are transparent while ``scan_en`` is 1. ``scan_out`` is held
+at 0 while ``test_mode`` is 0, so the chip may leave the scan outputs unconnected in functional use.
+
+==================  ===============
+Chain               Length (flops)
+==================  ===============
+0 (``axil_clk``)    to be measured
+1 to 15             to be measured
+==================  ===============
