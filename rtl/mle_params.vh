@@ -1,0 +1,2 @@
+// bank address register to operand register, in clk cycles
+localparam integer READ_LATENCY = 4;
