@@ -1,0 +1,92 @@
+# place and route: the stock flow of OpenROAD-flow-scripts run by laypnr on the gatesyn netlist,
+# with the hooks and settings in flow/. Each stage leaves its database in $(PNR_RESULTS) and
+# reruns when its inputs, hooks or settings change
+
+FLOW_HOME ?= /opt/orfs/flow
+PNR_EXE ?= /usr/local/bin/laypnr
+PICTURE_EXE ?= openroad
+PNR_THREADS ?= 4
+PNR_WORK ?= $(CURDIR)/build/pnr
+PNR_INPUT ?= $(CURDIR)/$(or $(SYNTH_NETLIST),build/synth/mle.v)
+PNR_SDC ?= $(CURDIR)/constraints/flow.sdc
+PNR_FLOW := $(CURDIR)/flow
+PNR_CONFIG := $(PNR_FLOW)/config.mk
+PNR_RESULTS = $(PNR_WORK)/results/asap7/mle/base
+PNR_LOGS = $(PNR_WORK)/logs/asap7/mle/base
+PNR_REPORTS = $(PNR_WORK)/reports/asap7/mle/base
+
+# the netlist and the SDC are copied in as the synthesis results, and -o keeps the flow from
+# ever rebuilding them with its own synthesis
+PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PNR_CONFIG) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(PNR_WORK) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+  SYNTH_NETLIST_FILES=$(PNR_INPUT) SDC_FILE=$(PNR_SDC) \
+  -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+PNR_RUN = $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit
+
+PNR_HOOKS_FLOORPLAN = $(addprefix $(PNR_FLOW)/,config.mk outline.tcl floorplan.tcl scan_swap.tcl pdn.tcl pdn_open.tcl)
+PNR_HOOKS_PLACE = $(addprefix $(PNR_FLOW)/,slice_place.tcl scan_stitch.tcl)
+PNR_HOOKS_CTS = $(addprefix $(PNR_FLOW)/,cts_pre.tcl cts_post.tcl)
+PNR_HOOKS_GRT = $(addprefix $(PNR_FLOW)/,global_route.tcl route_demand.tcl)
+
+.PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-finish pnr-check pnr-slice-check pnr-picture pnr-clean
+
+pnr-floorplan: $(PNR_RESULTS)/2_floorplan.odb
+pnr-place: $(PNR_RESULTS)/3_place.odb
+pnr-cts: $(PNR_RESULTS)/4_cts.odb
+pnr-grt: $(PNR_RESULTS)/5_1_grt.odb
+pnr-route: $(PNR_RESULTS)/5_route.odb
+pnr-finish: $(PNR_RESULTS)/6_final.odb
+
+$(PNR_RESULTS)/1_2_yosys.v: $(PNR_INPUT)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(PNR_RESULTS)/1_synth.odb: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_CONFIG)
+	$(PNR_MAKE) do-1_synth
+
+$(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(PNR_HOOKS_FLOORPLAN)
+	$(PNR_MAKE) do-floorplan
+
+$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/2_floorplan.odb $(PNR_HOOKS_PLACE)
+	$(PNR_MAKE) do-place
+
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(PNR_HOOKS_CTS)
+	$(PNR_MAKE) do-cts
+
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(PNR_HOOKS_GRT)
+	$(PNR_MAKE) do-5_1_grt
+
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb
+	$(PNR_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_route.odb
+	$(PNR_MAKE) do-finish
+
+# checks of the layout; the floorplan check reads the placed design, the slice check the routed one
+pnr-check: $(PNR_RESULTS)/3_place.odb
+	CHECK_DB=$< CHECK_NETLIST=$(PNR_RESULTS)/1_2_yosys.v MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  $(PNR_RUN) $(PNR_FLOW)/check_floorplan.tcl > $(PNR_REPORTS)/check_floorplan.rpt 2>&1; \
+	  status=$$?; grep -v '^read' $(PNR_REPORTS)/check_floorplan.rpt; exit $$status
+
+pnr-slice-check: $(PNR_RESULTS)/5_route.odb
+	SLICE_DB=$< SLICE_SITES=$(PNR_RESULTS)/slice_sites.tsv \
+	  $(PNR_RUN) $(PNR_FLOW)/slice_check.tcl > $(PNR_REPORTS)/slice_check.rpt 2>&1; \
+	  status=$$?; grep -v '^read' $(PNR_REPORTS)/slice_check.rpt; exit $$status
+
+# picture of the placed layout, drawn by openroad since laypnr draws none
+pnr-picture: $(PNR_WORK)/placed.png
+
+$(PNR_RESULTS)/3_place.odb.def: $(PNR_RESULTS)/3_place.odb
+	$(PNR_MAKE) $(notdir $@)
+
+$(PNR_WORK)/placed.png: $(PNR_RESULTS)/3_place.odb.def
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LAYERS=none \
+	  $(PICTURE_EXE) -exit $(PNR_FLOW)/picture.tcl > $(PNR_WORK)/picture.log 2>&1
+
+pnr-clean:
+	rm -rf $(PNR_WORK)
