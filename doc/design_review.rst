@@ -6,63 +6,73 @@ against the floorplan, timing budgets, clock and power plans, and the design's o
 faults that could be shown with a failing case were kept. Findings R1 to R13 come from the first
 review, S1 to S5 from the second. The plan in plan.rst and interface.rst includes every fix.
 
-Bench runs are runs of ``tb/mle_tb.sv`` with the plusarg shown. Flow runs are named by their record
-in ``runs/``.
+Bench runs are runs of ``tb/mle_tb.sv`` with the plusarg shown. R1 and R4 in the last column are
+the assertions in ``rtl/mle_sequencer.v``, active in every bench run. Flow runs are named by their
+record in ``runs/``, and a record that does not exist yet is marked "to be run".
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 7 30 28
+   :widths: 5 26 7 26 10 26
 
    * - Case
      - Failing case
      - Severity
      - Fix
+     - Status
      - Covered by
    * - R1
      - A batch reads S0 for a lane operand in the cycle in which the input unit writes the next
-       batch's point to S0 and the output unit reads the last batch's result from S1. With one port, an
-       access is lost.
+       batch's point to S0 and the output unit reads the last batch's result from S1. With one
+       port, an access is lost.
      - high
      - The generator keeps one host cycle in 16 free on each scratch bank. The input and output
        units hold one element until their cycle.
+     - fixed
      - ``+test=workload`` and ``+test=backpressure``, bit-exact with both streams busy during
-       batches. RTL assertion of one request per bank per cycle. Generator's host-cycle check.
+       batches. Assertion R1 and the host-cycle assertion. The host-cycle check of
+       ``gen/schedule.py``.
    * - R2
      - At a batch's first step f held the last batch's data or power-up contents, and nothing
        applied the final conjugation.
      - high
      - LINE_FIRST folds f = 1 into the first line and writes constant zeros. END conjugates.
-     - ``+test=reset`` (first batch from a random start state), ``+test=workload`` (different
-       batches back to back against the model).
+     - fixed
+     - ``gen/schedule.py``, every section checked against the model from random scratch contents.
+       ``+test=workload`` (different batches back to back) and ``+test=reload``, both against the
+       model.
    * - R3
      - A coefficient packet cut at beat 1,800, or with element 500 at or above p, has already
        overwritten the stored set. One arriving mid-batch changes lines the batch still reads.
      - medium
      - The packet waits at its first beat until no batch runs or is queued, then clears COEF_VALID,
        which is set only after a complete, good packet. Points packets are rejected while it is 0.
-     - ``+test=bad_packets`` (short packet, element equal to p, packet mid-batch, points without
-       valid coefficients), ``+test=reload``.
+     - fixed
+     - ``+test=bad_packets`` (short, long and element-500 coefficient packets, a coefficient packet
+       behind queued jobs, points without valid coefficients), ``+test=reload``.
    * - R4
      - The read-latency check needs bank addresses and operand enables, which the bench cannot
        reach.
      - low
      - An RTL assertion, and the generator's static check against the same READ_LATENCY.
-     - The assertion in every bench run. A mutant with one extra stage, caught by
-       ``+test=workload``.
+     - fixed
+     - Assertion R4. ``gen/schedule.py`` checks the table against READ_LATENCY, and the RTL does
+       not elaborate with a table made for other timing.
    * - R5
      - Three A operands of a group cannot load in one cycle, since two scratch banks give two
        reads.
      - low
      - Operand loads of a group are staggered inside the round.
-     - Generator's cycle count. ``+test=workload`` figure.
+     - fixed
+     - ``gen/schedule.py`` (bank conflicts and cycle count). ``+test=workload`` figure.
    * - R6
      - Ten one-beat error packets in ten ``clk`` cycles gave five counts on an ``axil_clk``
        counter. A one-cycle ``axil_clk`` command strobe acted twice.
      - high
      - Counters and sticky bits live in the ``clk`` domain and are read as levels. Commands cross as
        a toggle. The clocks are declared related.
-     - ``+test=crossing`` (errors and commands in both phases of ``axil_clk``, counters exact).
-       Sign-off crossing check.
+     - fixed
+     - ``+test=crossing`` (ten events back to back in both phases of ``axil_clk``, clears among
+       them, counters exact). Sign-off crossing check in ``runs/signoff_1.rst`` (to be run).
    * - R7
      - ``rst_n`` falls just after an edge with ``s_axis_tvalid`` high, and a synchronously reset
        ``s_axis_tready`` stays high one more edge, and the beat is lost. An AXI4-Lite write taken at
@@ -70,74 +80,93 @@ in ``runs/``.
      - medium
      - Every ready and valid output is gated by the synchronizer output and the distributed reset
        level.
-     - ``+test=reset`` (each reset at every phase of a transfer, no handshake while asserted, an
-       access in the first cycle after).
+     - fixed
+     - ``+test=reset_core``, ``+test=reset_axil`` and ``+test=reset_both`` (each reset in every
+       phase of a transfer, no handshake while asserted, an access in the first cycle after).
+       ``+test=registers`` (each reset alone at every phase).
    * - R8
      - An AXI4-Lite reset at step 3 of an 8-step batch returned LOOP_LEN to 63, and the batch ran 63
        steps. A smaller value written mid-batch could overshoot an equality end test.
      - medium
-     - ENABLE and LOOP_LEN are copied at START and held until END. LOOP_LEN is 1 to 63, and 0 is
-       refused.
-     - ``+test=reset`` (AXI4-Lite reset mid-batch), ``+test=registers`` (CTRL writes during a
-       batch, LOOP_LEN = 0).
+     - LOOP_LEN is copied when a batch starts and held until it ends, and ENABLE only gates the
+       start. LOOP_LEN is 1 to 63, and 0 is refused.
+     - fixed
+     - ``+test=reset_axil`` (register resets and CTRL writes while a batch runs),
+       ``+test=registers`` (refused loop lengths).
    * - R9
-     - Two full batches take about 3.5 million cycles, too long for every bench run at gate level
-       and for every mutant.
+     - Two full batches take about 6.6 million cycles at three lanes, too long for every bench run
+       at gate level and for every mutant.
      - medium
      - The workload cuts the loop to its first steps and runs at least three batches. A make target
        runs full batches against the model.
-     - ``+test=workload`` figure against the goal. Full-loop run, record to be filled.
+     - fixed
+     - ``+test=workload`` at L = 2 (step_cycles 49,248, lanes 3, product 147,744).
+       ``make full_loop`` with the whole sign-off, ``runs/signoff_1.rst`` (to be run).
    * - R10
      - Strips of 8 to 10 um and a 10.8 um sliver beside the keep-out had rows under 14 um beside a
        macro, which get no taps, failing the 30 um tap rule.
      - high
-     - Channels and strips of 15 um. The sliver beside W3 is blocked.
-     - ``signoff run --early`` on the placed design in CI. Placement run, record to be filled.
+     - Channels and strips of 15 um. The sliver between the west block and the keep-out's halo is
+       blocked.
+     - fixed in the flow
+     - ``make layout_check`` (tap test of ``flow/check_floorplan.tcl``) and ``signoff run --early``
+       on the placed design in CI. ``runs/place_1.rst`` (to be run).
    * - R11
      - Only M6 crosses a stack east-west. About 2,600 wires crossed the first east stack against
        about 2,100 free M6 tracks.
      - high
      - Stacks in pin-to-pin pairs, 128-bit host paths, scratch next to the field, the south band for
        what does not fit, and a demand table per stack boundary.
-     - Demand table in plan.rst. Global-route overflow of zero, placement run record to be filled.
+     - fixed in the plan
+     - Demand table in plan.rst. Global-route demand and overflow per boundary from
+       ``flow/route_demand.tcl`` in ``runs/place_1.rst`` (to be run).
    * - R12
      - Blocked 4 um channels left no sites beside 14 of 18 macros. A far SRAM clock pin fed over
        108 um of M6 had about 97 ps of slew against the 60 ps limit.
      - high
      - Placeable, tapped 15 um channels with the last clock buffer beside each pin.
-     - Sign-off clock slew check. Clock tree run, record to be filled.
+     - fixed in the flow
+     - Clock tree in ``runs/route_1.rst`` (to be run). Sign-off clock-pin slew in
+       ``runs/signoff_1.rst`` (to be run).
    * - R13
      - The cell count had no line for hold buffers. SRAM inputs and scan shift add 10,000 to 16,000
        cells, near the 110,000 that one sign-off run handles.
      - medium
-     - The layout's additions are budgeted (plan.rst), HB delay cells are freed, and nine lanes are
-       ruled out.
-     - Cell counts of synthesis and of the routed netlist in the runs table, records to be filled.
+     - The layout's additions are budgeted (plan.rst), HB delay cells are freed, and LANES is set to
+       3.
+     - budgeted
+     - Synthesis count 78,617 in ``runs/synth_trial.rst``. Routed count in ``runs/route_1.rst``
+       (to be run).
    * - S1
      - Points packets A, B and C back to back, B with an element at or above p. B gives no result,
        so the receiver takes C's results as B's, and every later verdict is shifted by four.
      - high
      - Every rejected points packet gives four all-zero results in packet order. A computed result
        is never zero.
-     - ``+test=bad_packets``, results counted and compared in order, zeros included.
+     - fixed
+     - ``+test=bad_packets`` (results counted and compared in order, zeros included).
    * - S2
      - ``rst_n`` rises close to a ``clk`` edge and a synchronizer copy at the west strip releases a
-       cycle before the core's. The first coefficient beat is taken while the write logic is still in
-       reset, and COEF_VALID is later set over a stale word.
+       cycle before the core's. The first coefficient beat is taken while the write logic is still
+       in reset, and COEF_VALID is later set over a stale word.
      - high
-     - One ``reset_sync`` per domain, whose output loads timed distribution registers of equal depth.
-       Ready and valid outputs rise only after the logic behind them has left reset.
-     - ``+test=reset`` (release at every phase of a transfer). Static timing of the distribution
-       registers. Four-state reset simulation, record to be filled.
+     - One ``reset_sync`` per domain, whose output loads distribution registers of equal depth.
+       Ready and valid outputs are gated by both, so they rise only after the logic behind them has
+       left reset.
+     - fixed
+     - ``+test=reset_core`` and ``+test=reset_both`` (release at every phase, a packet offered in
+       the first cycle after). Timing of the distribution registers in ``runs/signoff_1.rst`` (to
+       be run). Four-state reset simulation (to be run).
    * - S3
      - After an odd number of commands, an ``axil_rst_n`` alone clears the toggle and the core runs
        a command that nobody sent. An ``rst_n`` alone clears the core's copy and repeats the old
        command.
      - medium
-     - The toggle is cleared only while both domains are in reset. During a core reset the core's
-       copy is loaded from the toggle.
-     - ``+test=reset`` (each reset alone after an odd number of commands, counters checked),
-       ``+test=crossing``.
+     - The toggle is kept through an AXI4-Lite reset alone and cleared only while both domains are
+       in reset. During a core reset the core's copy is loaded from the toggle.
+     - fixed
+     - ``+test=reset_axil`` (register resets after an odd number of clears, CMD writes cut at each
+       handshake, counters checked), ``+test=reset_core``.
    * - S4
      - ``rst_n`` falls just before an ``axil_clk`` edge during a CMD write. The response sees the
        core running while the toggle logic sees it in reset. The host gets OKAY for a command
@@ -145,13 +174,16 @@ in ``runs/``.
      - medium
      - The core reset state enters the ``axil_clk`` domain only as one registered level, which the
        status, the response and the toggle all use.
-     - ``+test=reset`` (``rst_n`` at every phase of a CMD write). Sign-off crossing check.
+     - fixed
+     - ``+test=reset_core`` (CMD refused during a core reset), ``+test=reset_both`` (a CMD write
+       in every reset case). Sign-off crossing check in ``runs/signoff_1.rst`` (to be run).
    * - S5
      - The plan kept only M1 to M4 out of the keep-out and let block signals and straps cross on M5
        to M7. The monitor's connections meet 384-bit buses and straps at integration.
      - high
-     - The requirement reserves the square for the chip's monitor and exempts no layer, so the
-       design keeps all block wiring on M1 to M7 out of the square and leaves openings in the M8/M9
-       mesh. The bus tracks beside the square were recounted (plan.rst).
-     - Floorplan target script (no block shape in the square). Global-route overflow beside the
-       keep-out, placement run record to be filled.
+     - The requirement reserves the square for the chip's monitor and exempts no layer. A routing
+       blockage on M1 to M7 covers the square and its halo, and the M8/M9 mesh has an opening over
+       it. The bus tracks beside the square were recounted (plan.rst).
+     - fixed in the flow
+     - ``make layout_check`` (blockage and grid-opening tests of ``flow/check_floorplan.tcl``).
+       Routing beside the keep-out in ``runs/place_1.rst`` (to be run).

@@ -26,15 +26,15 @@ SDC        Constraints of the block in ``func`` and ``shift`` mode.
 The SRAM macro has only a typical timing model. The block's Liberty views derate it as the sign-off
 does, and figures that depend on it are estimates.
 
-==============================  ===============
+==============================  ========================================================
 Figure                          Value
-==============================  ===============
-Width x height                  to be entered
+==============================  ========================================================
+Width x height                  299.3 x 199.5 um (first synthesis, fixed at RTL freeze)
 Cell count, routed              to be measured
 Power at the workload           to be measured
 ``clk`` insertion delay         to be measured
 ``axil_clk`` insertion delay    to be measured
-==============================  ===============
+==============================  ========================================================
 
 
 Pins
@@ -100,15 +100,15 @@ Keep-out
 --------
 
 A 40 x 40 um square centred at (W/3, H/4) from the block's south-west corner is reserved for the
-chip's thermal and supply monitor. At the planning outline it spans x 85.3 to 125.3 um and y 32.65
-to 72.65 um. The frozen figures follow the outline.
+chip's thermal and supply monitor. At the first-synthesis outline it spans x 79.8 to 119.8 um and
+y 29.9 to 69.9 um. The frozen figures follow the outline.
 
 The block has no cells, no fill and no wiring of its own in the square on any layer, M1 to M9. Its
-placement blockage extends 2 um around the square. The M8 and M9 mesh of the block stops at the
-square's edge, which leaves an opening through which the monitor's supply and signals can leave
-upwards. The LEF shows the square free of obstruction on every layer. The chip places the monitor in
-the square as an instance that overlaps the block's outline there, and connects it through the
-opening. The block's sign-off runs without the monitor.
+placement blockage and its routing blockage on M1 to M7 extend 2 um around the square. The M8 and
+M9 mesh of the block stops at the square's edge, which leaves an opening through which the
+monitor's supply and signals can leave upwards. The LEF shows the square free of obstruction on
+every layer. The chip places the monitor in the square as an instance that overlaps the block's
+outline there, and connects it through the opening. The block's sign-off runs without the monitor.
 
 
 Power

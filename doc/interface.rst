@@ -344,7 +344,7 @@ for N batches of loop length L. The bound is
 
    step_cycles * LANES <= 190,000
 
-where LANES is the number of multiplier lanes that CONFIG reports. At six lanes that is 31,666
+where LANES is the number of multiplier lanes that CONFIG reports. At three lanes that is 63,333
 cycles per step. The bound applies to the short loops that a testbench runs and to the full loop of
 63 steps.
 
@@ -358,12 +358,19 @@ packet becomes one job in a queue of four. Jobs leave the queue in order, while 
 computed job starts when the batch before it has finished its computation. The next batch's points
 are received while the current batch runs, and results stream out while the next batch runs.
 
-``s_axis_tready`` can be low at any beat, for example while the block holds the points of the next
-batch or while its queue of four jobs is full. ``m_axis_tvalid``, once high, stays high with stable
-data until the beat is handshaken. If ``m_axis_tready`` stays low, the block finishes its running
-batch, keeps the results, and stops before it would overwrite them, and the input eventually stops
-accepting. No result is lost or reordered by backpressure. There is no bound on the time from a
-points packet to its results other than the throughput above.
+The first beat of a packet is not taken until the packet before it has ended and the block can
+accept this one. A points packet waits while four jobs are queued, and a coefficient packet waits as
+described under Rejected packets. A points packet may start while the points of the next batch
+still wait for their batch to start. The block then takes its first element and two more beats and
+holds ``s_axis_tready`` low until that batch has started. ``s_axis_tready`` can also be low at any
+other beat.
+
+``m_axis_tvalid``, once high, stays high with stable data until the beat is handshaken. The output
+sends at most one beat every second cycle, and the results of a computed batch take at least 768
+cycles to send (those of a rejected batch at least 288). If ``m_axis_tready`` stays low, the block
+finishes its running batch, keeps the results, and stops before it would overwrite them, and the
+input eventually stops accepting. No result is lost or reordered by backpressure. There is no bound
+on the time from a points packet to its results other than the throughput above.
 
 ``s_axis_tuser`` is read on the first beat of a packet only.
 
@@ -389,8 +396,8 @@ has been partly overwritten. Points packets sent after it are rejected until a g
 packet has been received.
 
 Batches sent before a coefficient packet are computed with the coefficients that were valid when
-they were sent. With ENABLE = 0 no job leaves the queue, and a coefficient packet behind queued jobs
-waits until ENABLE is set.
+they were sent. With ENABLE = 0 no job leaves the queue, the jobs of rejected packets included, and
+a coefficient packet behind queued jobs waits until ENABLE is set.
 
 
 Registers
@@ -403,7 +410,7 @@ An address whose bits 1:0 are not 0 matches no register.
 Offset   Name              Access  Reset value   Content
 =======  ================  ======  ============  ======================================
 0x000    ID                RO      0x4D4C4531    block identification
-0x004    CONFIG            RO      0x00000046    build parameters (six lanes)
+0x004    CONFIG            RO      0x00000043    build parameters (three lanes)
 0x008    CTRL              RW      0x00003F00    enable and loop length
 0x00C    CMD               WO      (reads 0)     commands
 0x010    STATUS            RO      0x00000000    state and sticky errors
@@ -426,7 +433,7 @@ Offset   Name              Access  Reset value   Content
      - 3:0
      - LANES
      - RO
-     - 6
+     - 3
      - Number of multiplier lanes.
    * - CONFIG
      - 7:4
@@ -469,7 +476,8 @@ Offset   Name              Access  Reset value   Content
      - BUSY
      - RO
      - 0
-     - 1 while a batch runs or a job (computed or rejected) is queued.
+     - 1 while a job (computed or rejected) is queued, a batch runs, or a rejected job waits for
+       the output.
    * - STATUS
      - 3
      - OUTPUT_BUSY
@@ -521,9 +529,10 @@ AXI4-Lite responses
 -------------------
 
 The slave takes one write and one read at a time. It accepts AW and W in either order or in the same
-cycle, performs the write once it holds both, and gives one B response. It takes no further AW or W
-until that B response has been handshaken. It takes no further AR until the R response has been
-handshaken. Reads and writes proceed independently.
+cycle, performs the write once it holds both, and gives one B response. The write takes effect at
+the ``axil_clk`` edge after the later of its AW and W handshakes, and ``s_axil_bvalid`` rises at
+that edge. The slave takes no further AW or W until the B response has been handshaken, and no
+further AR until the R response has been handshaken. Reads and writes proceed independently.
 
 Responses are OKAY (0b00) or SLVERR (0b10). A refused write changes nothing, and a refused read
 returns 0.

@@ -4,9 +4,9 @@ Design specification
 ``mle`` is a BLS12-381 Miller-loop engine for a fixed-key signature verifier. For each signature of
 a batch of four it multiplies two Miller loops, of (hashed message, public key) and (signature,
 negated generator), using line coefficients of the two G2 points that are precomputed off-chip and
-loaded once. It is one flat hard macro on ASAP7 with 18 ``fakeram_256x128`` macros and about 90,000
-standard cells. Its timing target is 709 ps (1.41 GHz) at SS, 0.63 V and 100 C, with hold met at FF.
-The chip carries 16 of them.
+loaded once. It is one flat hard macro on ASAP7 with 18 ``fakeram_256x128`` macros and, with three
+multiplier lanes, 78,617 standard cells after synthesis. Its timing target is 709 ps (1.41 GHz) at
+SS, 0.63 V and 100 C, with hold met at FF. The chip carries 16 of them.
 
 What is seen at the ports and registers is specified in interface.rst.
 
@@ -23,9 +23,9 @@ the multiplier latency.
 
 The engine works from three stores. The coefficient store holds the 816 coefficient elements and is
 written only by a coefficient packet. The scratch store holds each slot's f, its points and
-temporaries, the next batch's points and the previous batch's results. Six Montgomery lanes and two
-add/subtract units do all arithmetic, fed from the stores through a crossbar. A step sequencer walks
-a generated schedule table and drives every bank, the crossbar and the units in fixed cycles.
+temporaries, the next batch's points and the previous batch's results. Three Montgomery lanes and
+two add/subtract units do all arithmetic, fed from the stores through a crossbar. A step sequencer
+walks a generated schedule table and drives every bank, the crossbar and the units in fixed cycles.
 
 
 Units
@@ -41,13 +41,13 @@ Units
      - Function
    * - Montgomery lane
      - ``mle_lane``, ``mle_limb_mul``
-     - 6 (LANES)
+     - 3 (LANES)
      - 384-bit Montgomery product in CIOS order with 32-bit limbs, result below p. A 32x32
        multiplier in two pipeline stages and a 64-bit accumulate closed in one cycle. The reduction
        factor m comes from a separate low-half multiplier and never stalls the main multiplier.
    * - Fp2 group
      - ``mle_fp2_group``
-     - 2
+     - 1
      - Three lanes on a0*b0, a1*b1 and (a0+a1)*(b0+b1). The sums and the recombination run on the
        add/subtract units.
    * - Add/subtract
@@ -58,18 +58,19 @@ Units
    * - Bank
      - ``mle_bank``
      - 6
-     - Three ``sram_256x128`` side by side, 256 words of 384 bits, with its address, write and read
-       registers.
+     - Three ``sram_256x128`` side by side, 256 words of 384 bits. Each macro has its own address,
+       enable and write data registers and its own read register. The write data and read
+       registers are clock gated, and only the enables and the read flag are reset.
    * - Crossbar
      - ``mle_xbar``
      - 1
-     - Six 384-bit read buses to ten destinations (one operand port per lane, two per add/subtract
-       unit). Write-back from the lanes, the add/subtract units, the constants zero and one, and the
-       input unit to the two scratch banks.
+     - Six 384-bit read buses, one per bank, to seven destinations (one operand port per lane, two
+       per add/subtract unit). Write-back to the two scratch banks from the lanes, the add/subtract
+       units, the input unit and two constant codes (zero and R mod p) that need no register.
    * - Step sequencer
      - ``mle_sequencer``, ``mle_schedule``
      - 1
-     - Job queue, batch sections, line index, host cycles, and the generated schedule ROM.
+     - Token queue, batch sections, line index, host cycles, and the generated schedule ROM.
    * - Input unit
      - ``mle_host_in``
      - 1
@@ -81,14 +82,18 @@ Units
      - Reads results from scratch in host cycles and sends each element as three beats, or sends
        zeros for a rejected job.
    * - Registers
-     - ``mle_csr``
+     - ``mle_csr``, ``mle_status``
      - 1
-     - AXI4-Lite slave in the ``axil_clk`` domain.
+     - AXI4-Lite slave in the ``axil_clk`` domain, and the counters and sticky bits in the ``clk``
+       domain.
    * - Wrappers
      - ``sram_256x128``, ``clock_gate``, ``reset_sync``
      - 18, one per gated group, 2
      - The SRAM macro, the ASAP7 integrated clock gate (``ICGx1_ASAP7_75t_R``, test enable on
        ``scan_en``) and the reset synchronizer.
+
+LANES is a parameter of ``rtl/mle.v`` (3, 6 or 9). The schedule ROM is generated for one value and
+for one set of unit timing constants, and the RTL does not elaborate with a table made for others.
 
 
 Data formats
@@ -163,28 +168,36 @@ Scratch
 ~~~~~~~
 
 A scratch address is {slot[1:0], offset[5:0]}, which gives each slot 64 words in each scratch bank.
-Two areas are fixed. The schedule generator allocates all other words, and its printout gives the
-map.
+The layout is the same for every slot. The generator allocates the temporaries, and f is kept in
+both banks because the two operands of an add/subtract operation come from different banks unless
+they are one value.
 
-====  ===========  ==================================================  ============================
-Bank  Offsets      Content (per slot)                                  User
-====  ===========  ==================================================  ============================
-S0    56 to 59     next batch's P1.x, P1.y, P2.x, P2.y                 input unit writes, START reads
-S1    52 to 63     result element k at offset 52 + k, model order      END writes, output unit reads
-====  ===========  ==================================================  ============================
+====  ===========  ===================================================  ============================
+Bank  Offsets      Content (per slot)                                   User
+====  ===========  ===================================================  ============================
+S0    0 to 11      f, model order                                       schedule
+S0    12 to 55     temporaries                                          schedule
+S0    56 to 59     next batch's P1.x, P1.y, P2.x, P2.y                  input unit writes, START reads
+S0    60 to 63     this batch's P1.x, P1.y, P2.x, P2.y                  START writes, schedule reads
+S1    0 to 11      f, model order                                       schedule
+S1    12 to 51     temporaries                                          schedule
+S1    52 to 63     result element k at offset 52 + k, model order       END writes, output unit reads
+====  ===========  ===================================================  ============================
 
-The next-batch area may be written only while it is free. START copies it into the batch's own point
-words and frees it. The result area is rewritten by END only after the output unit has read the
-previous results.
+A value that is read from both banks is written to both at the same offset. The next-batch area may
+be written only while it is free. START copies it into the batch's own point words and frees it.
+The result area is rewritten by END only after the output unit has read the previous results.
 
 Host cycles
 ~~~~~~~~~~~
 
 A free-running 4-bit counter ``host_phase`` in the sequencer marks one cycle in 16. When host_phase
 is 15 in a bank's address-register cycle, S0 belongs to the input unit (one write) and S1 to the
-output unit (one read). The schedule never uses S0 or S1 in that cycle. The input unit holds one
-element meanwhile (``s_axis_tready`` low), and the output unit reads at most one element per 16
-cycles.
+output unit (one read). The sequencer raises ``host_slot`` in the cycle before. A round begins when
+the bank address registers hold host_phase 0, so the host cycles fall at round offsets 15, 31, and
+so on to 303, 19 in each round. The schedule never uses S0 or S1 in those cycles. The input unit
+holds one element meanwhile (``s_axis_tready`` low), and the output unit reads at most one element
+per 16 cycles.
 
 Coefficients
 ~~~~~~~~~~~~
@@ -229,34 +242,38 @@ t + 4    operand register of the lane or adder       destination's column
 READ_LATENCY = 4 is one parameter, used by the sequencer, the crossbar and the generator, and
 reported in CONFIG. The requirement allows five cycles from a scratch read address to an operand
 register. The fifth is held in reserve for one transport register, to be added only if placed timing
-needs it before RTL freeze.
+needs it before RTL freeze. The crossbar register is copied for each 64-bit segment of its column,
+each copy with its own clock gate, and the operand load enables are made in the crossbar one cycle
+after the capture.
 
 A write is selected from its source's result register into the bank's write data and address
 registers at the end of cycle t - 1, and the macro writes at the end of cycle t. A read whose
 address register cycle is t + 1 or later returns the new data.
 
-Two assertions in the RTL check these rules in every simulation: no bank sees two requests in one
-cycle, and every operand load lands exactly READ_LATENCY cycles after its read.
+Two assertions in ``rtl/mle_sequencer.v`` check these rules in every simulation: R1 (no bank sees
+two requests in one cycle) and R4 (every operand load lands exactly READ_LATENCY cycles after its
+read). A third checks that no scratch request falls in a host cycle.
 
 
 Unit timing
 -----------
 
-The lanes and add/subtract units export their timing as parameters, which the sequencer and the
-generator read. A lane product started in cycle c uses A and B as they stand in cycle c and has its
-result in R from cycle c + LANE_LATENCY, with a one-cycle ``done``. A and B may be reloaded from
-cycle c + LANE_HOLD while the product still runs. An add/subtract operation issued in cycle c has
-its result in cycle c + 3 and keeps it until the next result.
+The lanes and add/subtract units export their timing as parameters in ``rtl/mle_lane_timing.vh``
+and ``rtl/mle_addsub_timing.vh``, which the sequencer and the generator read. A lane product started
+in cycle c uses A and B as they stand in cycle c and has its result in R from cycle
+c + LANE_LATENCY, with a one-cycle ``done``. A and B may be reloaded from cycle c + LANE_HOLD while
+the product still runs, and R holds its value until the next ``done``. An add/subtract operation
+issued in cycle c has its result in cycle c + ADDSUB_LATENCY and keeps it until the next result.
 
-===============  ============================================  ========  ===================
+===============  ============================================  ========  =====
 Parameter        Meaning                                       Target    Value
-===============  ============================================  ========  ===================
-LANE_LATENCY     start to result in R                          <= 300    to be entered
-LANE_HOLD        cycles A and B must stay unchanged            (none)    to be entered
-LANE_INTERVAL    minimum cycles between two starts             <= 292    to be entered
+===============  ============================================  ========  =====
+LANE_LATENCY     start to result in R                          <= 300    294
+LANE_HOLD        cycles A and B must stay unchanged            (none)    277
+LANE_INTERVAL    minimum cycles between two starts             <= 292    289
 ADDSUB_LATENCY   issue to result                               3         3
 READ_LATENCY     bank address register to operand register     4         4
-===============  ============================================  ========  ===================
+===============  ============================================  ========  =====
 
 A Montgomery product of 12 limbs takes 144 limb products for a*b and 144 for m*p, one a cycle on the
 lane's multiplier. The floor for LANE_INTERVAL is therefore 288 cycles.
@@ -265,20 +282,26 @@ lane's multiplier. The floor for LANE_INTERVAL is therefore 288 cycles.
 Schedule
 --------
 
-Time is divided into rounds of RL cycles, RL a multiple of 16 chosen by the generator (about 304).
-Lanes 0 to 2 form group 0 and lanes 3 to 5 group 1, each an Fp2 multiplier. Slots form two pairs,
-pair 0 = {0, 1} and pair 1 = {2, 3}.
+Time is divided into rounds of RL cycles. RL is the smallest multiple of 16 that covers
+LANE_INTERVAL and LANE_HOLD, 304 cycles. With three lanes there is one Fp2 group, and the four slots
+take the rounds in turn, so round r belongs to slot r mod 4. Four rounds, one macro-step for each
+slot, make a period of 1,216 cycles.
 
-In round r the two groups run one macro-step of pair r mod 2, group 0 for the pair's first slot and
-group 1 for its second. A macro-step is one Fp2 product per group with its operand loads and
-write-backs. In the same round the add/subtract units run the bundle of additions that follows the
-previous round's macro-step of the other pair, which prepares that pair's next operands. Every table
-entry is issued for both slots of the pair, the second copy one cycle after the first, with the slot
-field of the scratch address set. Operand loads of a group are staggered over a few cycles, because
-the two scratch banks give at most two scratch reads per cycle.
+In its round a slot gets one macro-step on the lanes, up to three lane products with their operand
+loads. Lane k reads A at round offset 2k and B at 2k + 1, starts at 2k + 5, and writes its result in
+the next round at offset 6 + k. Three A operands cannot load in one cycle, because the two scratch
+banks give at most two scratch reads per cycle, so the loads are staggered over the first six cycles
+of the round. The generator packs whole Karatsuba triples together where it can.
 
-Because RL is a multiple of 16 and rounds start at a fixed host_phase, host cycles fall at the same
-offsets in every round. The generator keeps S0 and S1 free at those offsets.
+The add/subtract units run a macro-step's bundle of additions in the round after it, which prepares
+the slot's operands for its next macro-step three rounds later. An operation issued at round offset
+c reads its operands at c - 4 and has its result written at c + 4. At three lanes c lies between
+offsets 10 and 299, and two entries on one unit are at least two cycles apart. Each unit has its own
+table and its own table walker.
+
+LANES = 6 or 9 gives two or three groups. A team of two or three slots then shares a round, its
+table entries issued for each slot on consecutive cycles (slot copies), and a period has two rounds.
+The figures in this document are for LANES = 3, the value that is built.
 
 A batch is a sequence of sections.
 
@@ -286,60 +309,87 @@ A batch is a sequence of sections.
 Section      Work
 ===========  ================================================================================
 START        Copies the next-batch points into the batch's own words and frees the area.
-LINE_FIRST   Step 0's doubling lines (line 0), with f = 1 folded into point 1's line.
-SQUARE       f = f^2 for every slot.
+LINE_FIRST   Step 0's doubling lines (line 0), with f = 1 folded into point 1's line and the
+             zero elements written as constants.
+SQUARE       f = f^2.
 LINE         Both points' lines at the current line index, evaluated and multiplied into f.
-             The line index advances by one.
-END          Conjugates f into the result area. Waits until the output unit has read the
-             previous results, then hands the batch to the output.
+END          Conjugates f into the result area. Waits until the output unit is idle and no job
+             is pending, then hands the batch to the output.
 ===========  ================================================================================
 
-Step 0 is LINE_FIRST followed by LINE for its addition line. A later step is SQUARE and LINE, and an
-addition step adds a second LINE. A batch of loop length L is START, step 0 to step L - 1, and END.
-ENABLE and LOOP_LEN are copied into ``clk``-domain registers at START and held until END.
+A batch of loop length L runs START, LINE_FIRST on line 0 and LINE on line 1 (step 0's addition
+line). Each later step runs SQUARE and LINE, and steps 2, 5, 14 and 46 add a second LINE for the
+addition line. END comes last. The line index advances after each LINE_FIRST and LINE. The sections
+were traced from the model's tower code with its constants folded.
 
-The generator (Python, standard library only, committed with the RTL) writes ``rtl/mle_schedule.v``,
-a ROM in one case statement marked as generated in its first line. It simulates the table cycle by
-cycle, with banks, crossbar and units as black boxes with the latencies above, compares every stored
-value with the model, and checks bank conflicts, read-after-write distances, unit occupancy, host
-cycles and READ_LATENCY. It prints the cycle count of every section and of whole batches.
+The generator ``gen/schedule.py`` (Python, standard library only) writes ``rtl/mle_schedule.v``, a
+ROM in one case statement, and ``rtl/mle_schedule.vh`` with the round layout and the timing the
+table was made for. Both say in their first line that they are generated. The generator then
+simulates the table cycle by cycle on random scratch contents, with banks, crossbar and units as
+black boxes with the latencies above, compares every stored value with the model, and checks bank
+conflicts, read-after-write distances, unit occupancy, host cycles and READ_LATENCY, for every
+section and for whole batches back to back with host traffic.
 
-The figures below are entered from the generator's printout. A cell that reads "to be entered" has
-not been filled.
+The table below is the printout of ``gen/schedule.py`` for LANES = 3.
 
-==============================================  =============  =============
-Item                                            Rounds         Cycles
-==============================================  =============  =============
-RL                                                             to be entered
-START                                           to be entered  to be entered
-LINE_FIRST                                      to be entered  to be entered
-SQUARE                                          to be entered  to be entered
-LINE                                            to be entered  to be entered
-END (output idle)                               to be entered  to be entered
-Doubling step (SQUARE + LINE)                   to be entered  to be entered
-Addition step (SQUARE + LINE + LINE)            to be entered  to be entered
-Batch, L = 2, cycles per step                                  to be entered
-Batch, L = 63, cycles per step                                 to be entered
-==============================================  =============  =============
+======================================  ========  =======  =========  =======
+Section                                 Products  Periods  Adder ops  Cycles
+======================================  ========  =======  =========  =======
+START                                   0         1        4          1,216
+LINE_FIRST                              26        9        80         10,944
+SQUARE                                  36        12       161        14,592
+LINE                                    86        29       228        35,264
+END                                     0         1        12         1,216
+Doubling step (SQUARE + LINE)                                         49,856
+Addition step (SQUARE + LINE + LINE)                                  85,120
+Batch overhead (START + END)                                          2,432
+======================================  ========  =======  =========  =======
 
-The design targets are about 26,000 cycles per step for the full loop and at most 30,000 for L = 2,
-against the bound of 31,666 at six lanes.
+Products and adder ops are per slot. The lanes are nearly full in every section, since 26, 36 and
+86 products need at least 9, 12 and 29 periods of three.
+
+=========  ===============  ==================
+L          Cycles per step  Bound (190,000 / 3)
+=========  ===============  ==================
+1          48,640           63,333
+2          49,248           63,333
+3          61,205           63,333
+63         52,075           63,333
+=========  ===============  ==================
+
+The full loop is 18% inside the bound and the testbench's workload (L = 2) 22%. The tightest loop
+length is L = 6 at 61,408 cycles per step, 3% inside. The ROM holds 52 lane entries of 104 bits and
+two adder tables of 243 and 242 entries of 39 bits, 24,323 bits in all.
 
 
 Job flow
 --------
 
-The input unit checks each element against p as it arrives. A points packet is written into the
-next-batch area in S0 host cycles. At its last beat the packet becomes a token, good or reject, in a
-four-entry queue to the sequencer. A packet received while COEF_VALID is 0 is drained and gives a
-reject token. A coefficient packet waits at its first beat until the queue is empty and the
-sequencer is idle, then clears COEF_VALID and writes C0 to C3 directly.
+The input unit checks each element against p as it arrives. The first beat of a packet is not taken
+until the previous packet has ended and this one is granted. A points packet needs fewer than four
+queued tokens, a coefficient packet an idle engine and an empty queue. The port holds two beats.
 
-While ENABLE is 1, the sequencer takes the next token when the previous batch has passed END. A good
-token starts a batch. A reject token is passed to the output unit, which sends four all-zero results
-in its turn. The output unit reads a computed batch's results from the S1 result area, one element
-per S1 host cycle at most, and keeps one element while ``m_axis_tready`` is low. Results therefore
-leave in token order.
+A points packet is written into the next-batch area in S0 host cycles. If the area still holds the
+points of a batch that has not started, the input unit takes the first element and two more beats
+and then waits for ``points_release``. At its last beat the packet becomes a token, good or reject,
+in the four-entry queue. A packet that interface.rst rejects gives a reject token, and a long one is
+drained to its ``tlast``. A coefficient packet clears COEF_VALID when its first beat is taken and
+writes C0 to C3 directly.
+
+The sequencer decides once a round what the next round runs. It takes a token only while ENABLE is 1,
+and only when it is idle or a batch's END has just finished. A good token starts a batch. LOOP_LEN is
+copied into a ``clk``-domain register and held until the batch ends, and ENABLE does nothing more
+than gate the taking of tokens. ``points_release`` pulses at the end of the round that holds START's
+last bundle. The next batch's START runs alongside the previous batch's last bundle, so batches back
+to back lose no rounds. ``job_valid`` and ``batch_done`` pulse at the end of the round that holds
+END's last bundle.
+
+A reject token is taken at once. Its zero job goes to the output unit after any computed job ahead
+of it, once the output unit is ready, and the output unit sends four all-zero results. The output
+unit sends at most one beat every second cycle. It reads a computed batch's results from the S1
+result area, one element per S1 host cycle, so a computed batch takes at least 768 cycles to send
+and a rejected one 288. It keeps one element while ``m_axis_tready`` is low. Results therefore leave
+in token order.
 
 
 Clocks and resets
@@ -357,14 +407,18 @@ edge of ``clk``. It has its own port and its own tree. The clocks are related. E
 them is timed as a single ``clk`` period, and there are no synchronizers between them. Events cross
 as levels or toggles, never as pulses.
 
-=====================================================  ================  ======================
+=====================================================  ================  ==========================
 Signal                                                 Direction         Form
-=====================================================  ================  ======================
-ENABLE, LOOP_LEN                                       axil to clk       level, copied at START
+=====================================================  ================  ==========================
+ENABLE                                                 axil to clk       level, read when a token
+                                                                         may be taken
+LOOP_LEN                                               axil to clk       level, copied when a
+                                                                         batch starts
 CLEAR_ERRORS                                           axil to clk       toggle
-counters, sticky bits, COEF_VALID, BUSY, OUTPUT_BUSY   clk to axil       level
+counters, sticky bits, COEF_VALID, BUSY, OUTPUT_BUSY   clk to axil       level, registered once
+                                                                         in ``clk``
 core reset state                                       clk to axil       registered level
-=====================================================  ================  ======================
+=====================================================  ================  ==========================
 
 The counters and sticky bits are ``clk``-domain registers placed in the west strip beside the
 register slave. Only single-bit events cross the field.
@@ -372,11 +426,11 @@ register slave. Only single-bit events cross the field.
 Each domain has one ``reset_sync`` (two flops with asynchronous clear and synchronous release,
 bypassed in ``test_mode``). The ``clk`` synchronizer stands beside ``rst_n`` in the south band and
 the ``axil_clk`` synchronizer beside ``axil_rst_n`` in the west strip. The synchronizer output
-drives one further register stage, the distribution register, which is replicated by region (west
-strip, field, each channel, south band). All replicas of a domain load from the same synchronizer
-output, and every part of a domain leaves reset in the same cycle. All other registers use the
-distributed level as a synchronous reset and can be ASAP7 scan flops, which have no asynchronous
-reset. Control state is reset. Operand, accumulator and SRAM data are not.
+drives one further register stage, the distribution register. ``clk`` has four of them (west strip,
+field, east block, south band) and ``axil_clk`` one. All copies of a domain load from the same
+synchronizer output at the same depth, so every part of a domain leaves reset in the same cycle.
+All other registers use the distributed level as a synchronous reset and can be ASAP7 scan flops,
+which have no asynchronous reset. Control state is reset. Operand, accumulator and SRAM data are not.
 
 Every ready and valid output is the AND of its logic with the synchronizer output and with the
 distributed level. It drops as soon as the reset asserts and rises only after the logic behind it
@@ -385,9 +439,10 @@ has left reset.
 The core reset state reaches the ``axil_clk`` domain only as the distributed level captured by one
 ``axil_clk`` register. STATUS.CORE_RESET, the refusal of CMD writes and the clearing of the command
 toggle all use that one register and cannot disagree. The command toggle in the ``axil_clk`` domain
-flips on every accepted CLEAR_ERRORS. It is cleared only by an ``axil_clk`` reset while that
-register shows the core in reset. During a core reset the core's copy of the toggle is loaded from
-it. A reset of one domain alone therefore never creates or repeats a command.
+flips on every accepted CLEAR_ERRORS. It is cleared only at an ``axil_clk`` edge where the
+``axil_clk`` distributed reset is low and that register shows the core in reset. During a core reset
+the core's copy of the toggle is loaded from it. A reset of one domain alone therefore never creates
+or repeats a command.
 
 The minimum reset lengths in interface.rst cover the synchronizer, the distribution register, the
 port gating and the command and status crossings.
@@ -412,81 +467,89 @@ horizontal band of the block with about the same flop count, running west to eas
 ``test_mode`` holds the output low outside test mode. In the RTL ``scan_out`` is 0 and ``scan_in``
 is unread.
 
-Clock gates sit on the lane operand (A, B), sum (T) and result (R) registers, on the crossbar
-registers of each destination and on idle add/subtract units. Their test enable is ``scan_en``, so
-every gated clock runs in shift. In ``test_mode`` the synchronizers are bypassed and each reset
-comes straight from its port. The flow's SDC leaves ``scan_en`` and ``test_mode`` free so that
-shift paths get hold repair.
+Clock gates sit on the lane operand (A, B), sum (T) and result (R) registers, on each segment of the
+crossbar registers, on the bank write data and read registers and on idle add/subtract units. Their
+test enable is ``scan_en``, so every gated clock runs in shift. In ``test_mode`` the synchronizers
+are bypassed and each reset comes straight from its port. The flow's SDC leaves ``scan_en`` and
+``test_mode`` free so that shift paths get hold repair.
 
 
 Floorplan
 ---------
 
 The outline is a 1.5:1 rectangle, wider than tall, at 62% starting utilization (standard cells and
-macros over the core). The die and the core are the same rectangle. With the planning cell area of
-16,000 um2 this gives 315.9 x 210.6 um (5,850 sites by 780 rows). The figure is fixed at RTL freeze
-from the frozen synthesis, as derived in the last section. Coordinates below are for the planning
-outline, with the origin at the south-west corner.
+macros over the core). The die and the core are the same rectangle. From the first synthesis at
+three lanes this gives 299.3 x 199.5 um (5,543 sites by 739 rows), as derived in the last section.
+The figure is fixed at RTL freeze from the frozen synthesis. Coordinates below are for the
+first-synthesis outline, with the origin at the south-west corner.
 
 The macros stand in two-high stacks of 168 um flush with the north edge, which leaves a south band
-of 42.6 um. A macro's pins are all on one long edge on M4 and its obstruction covers M1 to M4. A
+of 31.5 um. A macro's pins are all on one long edge on M4 and its obstruction covers M1 to M4. A
 wire crosses a stack east-west only on M6 (M5 and M7 run north-south). Stacks therefore face each
 other pin to pin across a 15 um channel, which is placeable and tapped and holds the bank registers,
 the SRAM input hold buffers and the macros' last clock buffers. No stack can stand in the keep-out's
 columns, and the macros split into a west block and an east block either side of the compute field.
 Data moves west to east: stream input and coefficients, lanes, scratch, stream output.
 
+The keep-out's halo begins at x = W/3 - 22 = 77.8 um. Three stacks west of the field would end at
+80.16 um, which needs W >= 306.5 um, so the west block holds one stack pair (W1, W2) and the east
+block seven stacks. E1 stands alone with its pins facing the field, and E2 to E7 form three pairs.
+
 Regions
 ~~~~~~~
 
-=============  ================  ==============  ====================================================
-Region         x (um)            y (um)          Contents
-=============  ================  ==============  ====================================================
-West strip     0 to 15.0         0 to 210.6      stream-input and AXI4-Lite port registers, input
-                                                 unit, register slave, counters, ``axil_clk``
-                                                 reset synchronizer
-West block     15.0 to 80.16     42.6 to 210.6   stacks W1 to W3 and channel A, banks C0 and C1
-Compute field  80.16 to 170.58   0 to 210.6      lane and add/subtract columns, crossbar registers,
-                                                 scratch write selection, the keep-out
-East block     170.58 to 315.9   42.6 to 210.6   stacks E1 to E6 and channels 1 to 3, banks S0, S1,
-                                                 C2 and C3, output unit in channel 3
-South band     0 to 315.9        0 to 42.6       sequencer and schedule ROM below the field east of
-                                                 the keep-out, ``clk`` reset synchronizer, output
-                                                 port registers at the east end, buses that do not
-                                                 fit on M6
-Keep-out       85.3 to 125.3     32.65 to 72.65  reserved for the chip's monitor
-=============  ================  ==============  ====================================================
+==============  ================  ==============  ===================================================
+Region          x (um)            y (um)          Contents
+==============  ================  ==============  ===================================================
+West strip      0 to 15.0         0 to 199.5      stream-input and AXI4-Lite port registers, input
+                                                  unit, register slave, counters, ``axil_clk``
+                                                  reset synchronizer
+West block      15.0 to 63.44     31.5 to 199.5   stacks W1 and W2 and channel A, bank C0 and the
+                                                  top third of C1
+Compute field   63.44 to 137.28   0 to 199.5      lane and add/subtract columns, crossbar registers,
+                                                  scratch write selection, the keep-out, E1's bank
+                                                  registers in its east 15 um
+East block      137.28 to 299.32  31.5 to 199.5   stacks E1 to E7 and channels 1 to 3, banks S0,
+                                                  S1, C2, C3 and the lower two thirds of C1, output
+                                                  unit in channel 3
+South band      0 to 299.32       0 to 31.5       sequencer and schedule ROM below the field east of
+                                                  the keep-out, ``clk`` reset synchronizer, output
+                                                  port registers at the east end, bus bits 0 to 68,
+                                                  wiring that does not fit on M6
+Keep-out        79.77 to 119.77   29.88 to 69.88  reserved for the chip's monitor
+Blocked sliver  63.44 to 77.77    31.5 to 71.88   no cells
+==============  ================  ==============  ===================================================
 
 Macros
 ~~~~~~
 
-Each upper macro spans y 126.6 to 210.6 and each lower macro y 42.6 to 126.6. Orientation R0 has the
-pins on the west edge, MY on the east edge, and R180 on the east edge with the pin order reversed
-north to south. The bit range is the third of the bank word that the macro holds.
+Each upper macro spans y 115.5 to 199.5 and each lower macro y 31.5 to 115.5. Orientation R0 has the
+pins on the west edge and MY on the east edge. The bit range is the third of the bank word that the
+macro holds.
 
 =====  ================  ============  =====================  =====================
 Stack  x (um)            Pins face     Upper macro            Lower macro
 =====  ================  ============  =====================  =====================
 W1     15.00 to 31.72    channel A     C0 383:256, MY         C0 127:0, MY
 W2     46.72 to 63.44    channel A     C1 383:256, R0         C0 255:128, R0
-W3     63.44 to 80.16    field         C1 255:128, MY         C1 127:0, R180
-E1     170.58 to 187.30  channel 1     S0 383:256, MY         S0 127:0, MY
-E2     202.30 to 219.02  channel 1     S1 383:256, R0         S0 255:128, R0
-E3     219.02 to 235.74  channel 2     S1 255:128, MY         S1 127:0, MY
-E4     250.74 to 267.46  channel 2     C2 383:256, R0         C2 127:0, R0
-E5     267.46 to 284.18  channel 3     C3 383:256, MY         C2 255:128, MY
-E6     299.18 to 315.90  channel 3     C3 255:128, R0         C3 127:0, R0
+E1     137.28 to 154.00  field         S0 383:256, R0         S0 127:0, R0
+E2     154.00 to 170.72  channel 1     S1 383:256, MY         S0 255:128, MY
+E3     185.72 to 202.44  channel 1     S1 255:128, R0         S1 127:0, R0
+E4     202.44 to 219.16  channel 2     C1 255:128, MY         C1 127:0, MY
+E5     234.16 to 250.88  channel 2     C2 383:256, R0         C2 127:0, R0
+E6     250.88 to 267.60  channel 3     C3 383:256, MY         C2 255:128, MY
+E7     282.60 to 299.32  channel 3     C3 255:128, R0         C3 127:0, R0
 =====  ================  ============  =====================  =====================
 
-The channels are A (31.72 to 46.72), 1 (187.30 to 202.30), 2 (235.74 to 250.74) and 3 (284.18 to
-299.18). The scratch banks, which carry most operand traffic, stand next to the field. The
-add/subtract units use nothing else, and coefficient reads are under a tenth of lane operands.
+The channels are A (31.72 to 46.72), 1 (170.72 to 185.72), 2 (219.16 to 234.16) and 3 (267.60 to
+282.60). The scratch banks, which carry most operand traffic, stand next to the field, and E1 faces
+the add/subtract columns directly. The add/subtract units use nothing else, and coefficient reads are
+under a tenth of lane operands. The west block has room for four macros, so C1 is split between W2
+and E4, and its 14 control wires go to both channels.
 
-W3 faces the keep-out across 3.1 um to its halo. Its lower macro is turned (R180) so that its read
-data pins sit at y 90.0 to 126.6, above the keep-out. Its write data pins from bit 52 up, and its
-address, enable and clock pins (about 87 pins), still face the keep-out and are reached on M3 and M5
-through the 5.1 um between the stack and the square. The sliver between W3 and the halo (x 80.16 to
-83.3, y 42.6 to 74.65) is blocked for placement, because its rows are too short for taps.
+The 14.3 um sliver between W2 and the keep-out's halo is blocked for placement (Sizes and margins).
+E1's lower macro faces the halo across 15.5 um of placeable rows, which hold its bank registers,
+hold buffers and clock buffer like a channel.
 
 Keep-out
 ~~~~~~~~
@@ -494,26 +557,29 @@ Keep-out
 The keep-out is the 40 x 40 um square centred at (W/3, H/4), reserved for the chip's thermal and
 supply monitor. Because the requirement exempts no layer, the block keeps every wire of its own, on
 M1 to M7, out of the square, and leaves the square open in the M8 and M9 mesh for the monitor's
-supply and signal connections. A placement blockage covers the square and a 2 um halo around it. A
-routing blockage on M1 to M7 covers the square itself, and the grid script leaves the square free of
-straps on every layer. Filler and metal fill are kept out of it too.
+supply and signal connections. A placement blockage and a routing blockage on M1 to M7 cover the
+square and a 2 um halo around it, and the grid script leaves the square free of straps on every
+layer. Filler and metal fill are kept out of it too.
 
 Lane and add/subtract columns that meet the keep-out hold their bits in the rows above and below it.
-To keep the buses straight, every column uses the same bit-to-height map, which skips the keep-out's
-rows (y 30.65 to 74.65). In columns clear of the keep-out those rows hold logic that is not
-scripted.
+To keep the buses straight, every column uses the same bit-to-height map, which skips the rows of the
+square and its halo (y 27.8 to 72.1, rounded out to whole rows). Bits 0 to 68 sit below the skipped
+rows and bits 69 to 383 above them. Where a column's rows beside the keep-out are placeable they hold
+logic that is not scripted.
 
 Bit slices
 ~~~~~~~~~~
 
 Each lane and each add/subtract unit is a vertical column. Bit i of its operand, sum and result
 registers sits at the i-th of 384 heights of the map above, and the read and write buses run
-east-west at the same heights. The adders take the two columns next to the scratch banks and the
-lanes the six columns to the west. Each destination's crossbar register sits in its column. Control
-to a column is registered in that column and replicated for each 64-bit segment. A script places the
-scripted registers (lane ``a_q``, ``b_q``, ``t_q``, ``r_q``, add/subtract ``a_q``, ``b_q``,
-``s1_*``, ``s2_*``, ``r_q``) on their sites before global placement. After detailed routing at least
-95% of them lie within 2 um of their sites and none has left its column.
+east-west at the same heights. The add/subtract units take the two columns next to the scratch banks
+and the lanes the three columns to the west. Each column is as wide as its unit's share of the cell
+area, its crossbar registers included, which by the trial synthesis is about 13 um for a lane and
+17 um for an add/subtract unit. Control to a column is registered in that column and replicated for
+each 64-bit segment. A script places the scripted registers (lane ``a_q``, ``b_q``, ``t_q``,
+``r_q``, add/subtract ``a_q``, ``b_q``, ``s1_*``, ``s2_*``, ``r_q``) on their sites before global
+placement. After detailed routing at least 95% of them lie within 2 um of their sites and none has
+left its column.
 
 Pins
 ~~~~
@@ -528,7 +594,7 @@ South  ``clk``, ``rst_n``, between the keep-out and the east block          2   
 =====  ==================================================================  =====  ========
 
 Each bus is placed in bit order as one group. On the west edge the stream input sits beside the
-input unit and the AXI4-Lite group north of it. On the east edge the output pins sit over stack E6
+input unit and the AXI4-Lite group north of it. On the east edge the output pins sit over stack E7
 on M6 and in the south band. Each ``scan_out[k]`` sits at the height of its chain's band. The north
 edge has no pins.
 
@@ -545,19 +611,22 @@ Because east-west wiring crosses a stack only on M6, every stack boundary is cou
 tracks over the stack plus the south band. Over a stack, 168 um at the ASAP7 M6 pitch of 0.064 um
 gives 2,625 tracks. The M6 power straps come in pairs every 10.8 um, and each pair (two 0.288 um
 straps, 0.096 um apart, with spacing to signals) takes 12 tracks. Sixteen pairs take 192, and 2,433
-remain. The band, 42.6 um high, has 887 M4 and 665 M6 tracks. Less four M6 strap pairs (48 tracks)
-and a fifth kept for the band's own cells, 1,203 remain for through wiring. Below the keep-out the
-band is 32.65 um high and has 923.
+remain. The band, 31.5 um high, has 656 M4 and 492 M6 tracks. Less three M6 strap pairs (36 tracks)
+and a fifth kept for the band's own cells, 890 remain for through wiring. In the field beside the
+keep-out the cut is 155.5 um high (the height less the square and its halo), and M6 with M4 at half
+gives 3,870 tracks there after 15 strap pairs.
 
-The input unit assembles a points element in a register in channel 1, beside the S0 write registers,
-and the output unit holds its element in channel 3. The host paths between the edges and the banks
-stay 128 bits wide. Demand is counted in wires. A read bus carries 128 wires per macro third from
-the bank read registers to the field. A scratch write bus carries 128 wires per third from the field
-to the channel. The host beat path from the input unit is 144 wires (128 data and 16 address and
-enable). Bank control is 14 wires per bank from the sequencer (address, chip enables, write
-enables). The link between the register slave and the core, with resets, is 24 wires. Scan adds 16.
-Third 0 of the read buses of the east banks, whose pins and bit heights lie lowest, the host beat
-path and all control run in the band. Everything else runs on M6 at its bit height.
+Demand is counted in wires. A read bus carries 128 wires per macro third from the bank read
+registers to the field, and a scratch write bus 128 per third from the field to the bank. Every bus
+runs at its bit height, so bits 0 to 68 of each third 0 (69 wires) run in the band and the rest on
+M6, 315 wires for a whole bus. The host paths between the edges and the banks stay 128 bits wide.
+The input unit assembles a points element in a register at the east edge of the field, beside the
+scratch write selection. The output unit holds its element in channel 3 and reads it from S1's read
+registers in channel 1 over a 384-bit path that follows the same rule. The host beat path from the
+input unit is 144 wires (128 data and 16 address and enable). Bank control is 14 wires per bank and
+channel from the sequencer. The link between the register slave and the core, with resets, is 24
+wires, and the one between the sequencer and the output unit 10. Scan adds 16. Host, control and
+links run in the band.
 
 .. list-table::
    :header-rows: 1
@@ -574,59 +643,61 @@ path and all control run in the band. Everything else runs on M6 at its bit heig
      - scan 16
      - 16 of 2,433 (1%)
      - host 144, link 24
-     - 168 of 1,203 (14%)
-   * - W2 and W3 (channel A to field)
-     - 46.7 to 80.2
-     - C0 384, C1 third 2 128, scan 16
-     - 528 (22%)
-     - host 144, link 24, C0 and C1 control 28
-     - 196 (16%)
-   * - Field beside the keep-out
-     - 85.3 to 125.3
-     - read buses 2,304, write buses 768, scan 16, on M6 and M4 over 170.6 um (4,250 tracks, M4
-       at half)
-     - 3,088 of 4,250 (73%)
-     - host 144, link 24, control 28, under the square
-     - 196 of 923 (21%)
-   * - E1 (field to channel 1)
-     - 170.6 to 187.3
-     - S0, S1, C2, C3 thirds 1 and 2 (1,024), write buses 768, scan 16
-     - 1,808 (74%)
-     - S0, S1, C2, C3 third 0 (512), host 144, control 56, output link 10
-     - 722 (60%)
-   * - E2 and E3 (channel 1 to channel 2)
-     - 202.3 to 235.7
-     - S1 third 1, C2 thirds 1 and 2, C3 thirds 1 and 2 (640), S1 write thirds 0 and 1 (256),
-       S1 third 2 to the output unit 128, scan 16
-     - 1,040 (43%)
-     - S1, C2, C3 third 0 (384), host 144, control 42, output link 10
-     - 580 (48%)
-   * - E4 and E5 (channel 2 to channel 3)
-     - 250.7 to 284.2
-     - C2 third 1, C3 thirds 1 and 2 (384), S1 thirds 1 and 2 to the output unit 256, scan 16
-     - 656 (27%)
-     - C3 third 0 128, S1 third 0 to the output unit 128, host 144, control 28, output link 10
-     - 438 (36%)
-   * - E6 (channel 3 to east edge)
-     - 299.2 to 315.9
+     - 168 of 890 (19%)
+   * - W2 (channel A to field)
+     - 46.7 to 63.4
+     - C0 315, C1 third 2 128, scan 16
+     - 459 (19%)
+     - C0 69, host 144, link 24, C0 and C1 control 28
+     - 265 (30%)
+   * - Field beside the keep-out, between lanes 1 and 2
+     - 77.8 to 121.8
+     - read buses 2,304, write buses 768, host 144, link 24, control 28, scan 16 over the whole
+       height (M6 and M4 at half)
+     - 3,284 of 3,870 (85%)
+     - counted with M6
+     - (none)
+   * - E1 and E2 (field to channel 1)
+     - 137.3 to 170.7
+     - S0 third 1 128, S1 315, C1 thirds 0 and 1 187, C2 315, C3 315, S0 write third 1 128,
+       S1 write 315, scan 16
+     - 1,719 (71%)
+     - S1, C1, C2, C3 and S1 write 345, host 144, control 84, output link 10
+     - 583 (66%)
+   * - E3 and E4 (channel 1 to channel 2)
+     - 185.7 to 219.2
+     - C1 thirds 0 and 1 187, C2 315, C3 315, S1 to the output unit 315, scan 16
+     - 1,148 (47%)
+     - C1, C2, C3 and the output path 276, host 144, control 56, output link 10
+     - 486 (55%)
+   * - E5 and E6 (channel 2 to channel 3)
+     - 234.2 to 267.6
+     - C2 third 1 128, C3 315, S1 to the output unit 315, scan 16
+     - 774 (32%)
+     - C3 and the output path 138, host 144, control 28, output link 10
+     - 320 (36%)
+   * - E7 (channel 3 to east edge)
+     - 282.6 to 299.3
      - ``m_axis_*`` 131, ``scan_out`` 16
      - 147 (6%)
      - counted with M6
      - (none)
 
-The field's east edge carries about 2,530 wires against 3,636 tracks. The counts are planned. Global
-routing checks them, and its overflow at each boundary is recorded with the placement run.
+All counts are planned estimates. The field beside the keep-out is the tightest boundary, because
+all six read buses cross it inside the lane group and the square takes 44 um of its height. Its count
+leaves out M2 and takes M4 at half. Global routing checks every boundary, and its overflow at each
+is recorded with the first full-size placement (``runs/place_1.rst``).
 
 ==============================  ==========================
 Boundary                        Global-route overflow
 ==============================  ==========================
 W1                              to be measured
-W2 and W3                       to be measured
+W2                              to be measured
 Field beside the keep-out       to be measured
-E1                              to be measured
-E2 and E3                       to be measured
-E4 and E5                       to be measured
-E6                              to be measured
+E1 and E2                       to be measured
+E3 and E4                       to be measured
+E5 and E6                       to be measured
+E7                              to be measured
 ==============================  ==========================
 
 
@@ -679,10 +750,9 @@ Clock tree
 
 ``clk`` enters at the south edge between the keep-out and the east block, near the sequencer, and a
 trunk is buffered north to the centre of the field. From there a balanced tree covers the field, the
-west strip and the four channels. Branches to the west pass north or south of the keep-out, never
-over it. The SRAM clock pins join the register tree, with their last buffer in the channel beside
-the pin. For the lower macro of W3, whose clock pin faces the keep-out, that buffer stands in the
-band below the halo. Clock gates stand in the columns they gate.
+west strip, the four channels and E1's strip. Branches to the west pass north or south of the
+keep-out, never over it. The SRAM clock pins join the register tree, with their last buffer in the
+channel or strip beside the pin. Clock gates stand in the columns they gate.
 
 ``axil_clk`` enters on the west edge and feeds only the west strip. A delay at its root matches its
 insertion delay to the mean ``clk`` latency, and crossing paths need no bulk hold repair.
@@ -698,61 +768,92 @@ clock slew at every register and macro pin     <= 60 ps (typical)   to be measur
 
 The slew limit is checked at the typical corner, and the tree is built to meet it at SS. Flops and
 clock buffers are LVT. SLVT is used only on paths that need it, and its share stays within 32% of
-cells.
+cells (6.8% at the first synthesis).
 
 
 Sizes and margins
 -----------------
 
+Lane count
+~~~~~~~~~~
+
+The requirement plans six lanes and accepts three to nine in steps of three after trial synthesis.
+The rule is to come nearest 90,000 synthesized cells while the routed netlist stays under about
+110,000, the most that one sign-off run handles on this machine.
+
+=====  ========  ==========  ==================================================================
+LANES  Cells     Area (um2)  Outcome
+=====  ========  ==========  ==================================================================
+3      78,617    37,031      11,400 below 90,000, full loop 18% inside the throughput bound
+6      121,709   42,435      over 110,000 before the layout adds any cell
+9      157,890   47,562      26,037 cycles per step against a bound of 21,111
+=====  ========  ==========  ==================================================================
+
+The figures come from the trial synthesis (``runs/synth_trial.rst``), the three-lane row from the
+committed RTL and the others from the RTL before it. At nine lanes the add/subtract units, not the
+lanes, bound the step. ``LANES`` is 3 in ``rtl/mle.v``, and the schedule is generated for three
+lanes.
+
 Outline
 ~~~~~~~
 
-The macro area is 18 x 16.72 x 84 = 25,281 um2. At 62% starting utilization the core area is
-(A_cells + 25,281) / 0.62, and at 1.5:1 the height is the square root of area / 1.5.
+A, the synthesized area of standard cells and SRAMs, is 37,031 um2 at the first synthesis (12,264
+um2 of standard cells and 24,767 um2 of SRAM). At 62% starting utilization the core area is
+A / 0.62, and at 1.5:1 the height is the square root of area / 1.5.
 
-==========================  ==================  ===============================
-Quantity                    Planning            Frozen (RTL freeze)
-==========================  ==================  ===============================
-Synthesized cell area       16,000 um2          to be measured
-Core area                   66,529 um2          to be entered
-Width x height              315.9 x 210.6 um    to be entered
-South band                  42.6 um             to be entered
-Compute field width         90.4 um             to be entered
-==========================  ==================  ===============================
+============================  ====================  ===============================
+Quantity                      First synthesis       Frozen (RTL freeze)
+============================  ====================  ===============================
+Synthesized area              37,031 um2            to be measured
+Core area                     59,727 um2            to be entered
+Width x height                299.3 x 199.5 um      to be entered
+South band                    31.5 um               to be entered
+Compute field width           73.8 um               to be entered
+Strip between halo and E1     15.5 um               to be entered
+============================  ====================  ===============================
 
-The west block is 3 x 16.72 + 15 = 65.16 um wide and the east block 3 x 48.44 = 145.32 um. The
-keep-out's halo must clear W3. This needs W/3 - 22 >= 80.16, or W >= 306.5 um. At 62% that is a cell
-area of at least 13,540 um2, about 15% below the planning figure. A smaller synthesis would need
-another floorplan. The field is W - 225.5 um wide, 90.4 um at the planning outline.
+The west block is 2 x 16.72 + 2 x 15 = 63.44 um wide and clears the halo for W >= 256.3 um. The east
+block, seven stacks and three channels, is 162.04 um wide. With a 15 um strip between the halo and
+E1 it needs W - 162.04 >= W/3 + 37, or W >= 298.6 um, which the first-synthesis outline meets by
+0.7 um. The strip may shrink to the 14 um that taps need, down to W = 297.1 um, a synthesized area
+of about 36,470 um2 or 1.5% below the first synthesis. A smaller frozen synthesis needs another
+floorplan. The field is W - 225.48 um wide.
 
-Placeable area outside macros, keep-out, halo and sliver is about 39,200 um2, and cells average
-about 41% over it. The field itself is about 17,100 um2 after the keep-out and its halo.
+Placeable area outside macros, keep-out, halo and sliver is about 31,900 um2, and the synthesized
+cells average about 38% over it. The field is about 12,200 um2 after the keep-out, its halo and the
+sliver. By the trial synthesis the lanes, add/subtract units and crossbar take about 9,000 um2 of
+cells, 74% of the field, so the placer spreads part of their unscripted logic beyond it. These
+densities are estimates.
 
 Channels
 ~~~~~~~~
 
 A row beside a macro needs at least 14 um to get taps, and every cell must lie within 30 um of a
-tap. The channels and the west strip are 15 um, a small margin above that. A channel holds four
-macros' bank registers (up to 1,024 flops, about 370 um2 as ``SDFHx1``), their SRAM input hold
-buffers (up to about 1,900 ``HB1xp67``, about 110 um2) and four clock buffers, against 2,520 um2 of
-channel. The density of about 20% leaves room for the vertical wiring that moves bits from pin
-heights to bus heights (312 M5 and 234 M7 tracks per channel, less straps).
+tap. The channels and the west strip are 15 um, a small margin above that. The sliver between W2
+and the halo is 14.3 um wide. The bit map leaves it unused and its rows would be within 0.3 um of
+the tap limit, so it is blocked. A channel holds four macros' bank registers (up to about 1,070
+flops, about 385 um2 as ``SDFHx1``), their SRAM input hold buffers (up to about 1,900 ``HB1xp67``,
+about 110 um2) and four clock buffers, against 2,520 um2 of channel. The density of about 20% leaves
+room for the vertical wiring that moves bits from pin heights to bus heights (312 M5 and 234 M7
+tracks per channel, less straps). E1's strip holds the same for two macros.
 
 Read latency
 ~~~~~~~~~~~~
 
-=========================================  ===============================================  ============
+=========================================  ===============================================  ==============
 Stage                                      Path                                             Slack (SS)
-=========================================  ===============================================  ============
+=========================================  ===============================================  ==============
 address register to macro                  channel, under 20 um, 50 ps setup                to be measured
 macro to bank read register                218 ps clock to output (typical model), +10%     to be measured
-bank read register to crossbar register    up to about 330 um, from channel 3 to the        to be measured
-                                           westmost column, through a 6-to-1 select
+bank read register to crossbar register    up to about 300 um, from channel 3 to the        to be measured
+                                           westmost lane column (about 215 um east-west
+                                           and the climb to bit height), through a
+                                           6-to-1 select
 crossbar register to operand register      inside the column                                to be measured
-=========================================  ===============================================  ============
+=========================================  ===============================================  ==============
 
-The third stage is the long one. The fifth cycle that the requirement allows is the reserve if
-placed timing cannot close it.
+The third stage is the long one, and its length is an estimate. The fifth cycle that the requirement
+allows is the reserve if placed timing cannot close it.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -764,26 +865,27 @@ allows 190,000 / 510.5 = 372 cycles per lane product, whatever the number of lan
 product needs at least 288 cycles (LANE_INTERVAL <= 292), which leaves about 22% for packing losses,
 operand staggering and the START and END sections.
 
-At six lanes a step holds about 85 rounds. With RL = 304 that is about 25,900 cycles per step, 18%
-inside the bound of 31,666. This is an estimate. The generator's figures in the schedule table are
-the ones to track.
+At three lanes the bound is 63,333 cycles per step. The generator's schedule gives 52,075 for the
+full loop, 18% inside, and 49,248 for the testbench's workload at L = 2 (Schedule). The losses are
+the round of 304 cycles against the 288-cycle floor and the START and END sections, because the
+lanes are nearly full in every section.
 
 Cell budget
 ~~~~~~~~~~~
 
-================================================  ==================  ===============
-Item                                              Planned             Measured
-================================================  ==================  ===============
-Synthesized netlist (LANES = 6)                   about 90,000        to be measured
-SRAM input hold buffers (about 1,300 nets)        about 4,500         to be measured
-Scan shift hold buffers (one per four flops)      about 5,000         to be measured
+================================================  ==================  ==========================
+Item                                              Estimate            Measured
+================================================  ==================  ==========================
+Synthesized netlist (LANES = 3)                                       78,617 (first synthesis)
+SRAM input hold buffers (2,484 nets)              about 8,700         to be measured
+Scan shift hold buffers (one per four flops)      about 5,300         to be measured
 Clock trees                                       about 1,000         to be measured
 Timing repair                                     about 2,000         to be measured
-Routed netlist                                    about 102,500       to be measured
-================================================  ==================  ===============
+Routed netlist                                    about 95,600        to be measured
+================================================  ==================  ==========================
 
-The SRAM input nets are the two scratch write words (768), the four coefficient write registers
-(512), six addresses (48) and the enables (36). Their pins need 50 ps of hold at every corner, which
-at FF takes three or four buffers per net. The HB delay cells are left free for this. One sign-off
-run handles up to about 110,000 cells. The plan keeps about 7% in reserve, and nine lanes is out of
-reach.
+Each of the 18 macros has its own input registers, so the SRAM input nets are 18 times 128 write
+data, 8 address and 2 enable nets. Their pins need 50 ps of hold at every corner, which at FF takes
+three or four buffers per net. The HB delay cells are left free for this. The synthesized netlist
+has 21,000 registers. One sign-off run handles up to about 110,000 cells, and the plan keeps about
+13% in reserve. The routed count is recorded with the first routed run (``runs/route_1.rst``).
