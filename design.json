@@ -37,6 +37,7 @@
       "tests/cases/expected_L1.hex",
       "tests/cases/expected_L2.hex",
       "tests/cases/expected_L3.hex",
+      "tests/cases/expected_L63.hex",
       "tests/cases/expected_L1_coef2.hex"
     ],
     "seconds": 6,

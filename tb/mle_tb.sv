@@ -9,6 +9,8 @@ module mle_tb;
 
   localparam int WORKLOAD_LOOP = 2;
   localparam int WORKLOAD_BATCHES = 3;
+  localparam int FULL_LOOP = 63;
+  localparam int FULL_LOOP_BATCHES = 3;
 
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXIL_RESET_CYCLES = 8;
@@ -236,6 +238,7 @@ module mle_tb;
   logic [127:0] expected_l1 [BATCHES * RESULT_BEATS];
   logic [127:0] expected_l2 [BATCHES * RESULT_BEATS];
   logic [127:0] expected_l3 [BATCHES * RESULT_BEATS];
+  logic [127:0] expected_l63 [BATCHES * RESULT_BEATS];
   logic [127:0] expected_coef2 [RESULT_BEATS];
 
   function automatic int beats_in(input string path);
@@ -259,11 +262,12 @@ module mle_tb;
   endfunction
 
   task automatic load_vectors();
-    string names [8] = '{"coef.hex", "coef2.hex", "points.hex", "points_bad.hex", "expected_L1.hex",
-                         "expected_L2.hex", "expected_L3.hex", "expected_L1_coef2.hex"};
-    int sizes [8] = '{COEF_BEATS, COEF_BEATS, BATCHES * POINTS_BEATS, BAD_PACKETS * POINTS_BEATS,
-                      BATCHES * RESULT_BEATS, BATCHES * RESULT_BEATS, BATCHES * RESULT_BEATS, RESULT_BEATS};
-    for (int i = 0; i < 8; i++) begin
+    string names [9] = '{"coef.hex", "coef2.hex", "points.hex", "points_bad.hex", "expected_L1.hex",
+                         "expected_L2.hex", "expected_L3.hex", "expected_L63.hex", "expected_L1_coef2.hex"};
+    int sizes [9] = '{COEF_BEATS, COEF_BEATS, BATCHES * POINTS_BEATS, BAD_PACKETS * POINTS_BEATS,
+                      BATCHES * RESULT_BEATS, BATCHES * RESULT_BEATS, BATCHES * RESULT_BEATS, BATCHES * RESULT_BEATS,
+                      RESULT_BEATS};
+    for (int i = 0; i < 9; i++) begin
       int found;
       found = beats_in({"tests/cases/", names[i]});
       if (found != sizes[i])
@@ -276,6 +280,7 @@ module mle_tb;
     $readmemh("tests/cases/expected_L1.hex", expected_l1);
     $readmemh("tests/cases/expected_L2.hex", expected_l2);
     $readmemh("tests/cases/expected_L3.hex", expected_l3);
+    $readmemh("tests/cases/expected_L63.hex", expected_l63);
     $readmemh("tests/cases/expected_L1_coef2.hex", expected_coef2);
   endtask
 
@@ -486,7 +491,7 @@ module mle_tb;
     job_computed[jobs] = packet.well_formed && coef_valid_model;
     if (job_computed[jobs]) begin
       if (packet.batch < 0 || (coef_set_model == 2 && (packet.batch != 0 || packet.loop_len != 1))
-          || !(packet.loop_len inside {1, 2, 3}))
+          || !(packet.loop_len inside {1, 2, 3, FULL_LOOP}))
         fail($sformatf("bench: no expected result for %s", packet.label));
       for (int i = 0; i < RESULT_BEATS; i++) begin
         expect_t entry;
@@ -498,8 +503,10 @@ module mle_tb;
           entry.data = expected_l1[index];
         else if (packet.loop_len == 2)
           entry.data = expected_l2[index];
-        else
+        else if (packet.loop_len == 3)
           entry.data = expected_l3[index];
+        else
+          entry.data = expected_l63[index];
         entry.last = (i % 36) == 35;
         entry.job = jobs;
         entry.beat = i;
@@ -1363,12 +1370,30 @@ module mle_tb;
       @(negedge clk);
   endtask
 
+  // cycles a loop step from the last result beats of back-to-back batches, rounded up
+  function automatic void report_step_cycles(input int first_job, input int count, input int loop_len,
+                                             input string what);
+    longint span;
+    longint step_cycles;
+    for (int b = first_job + 1; b < first_job + count; b++) begin
+      if (job_points_cycle[b] > job_first_cycle[b - 1])
+        fail($sformatf("%s: points of %s taken at cycle %0d, after %s had ended (%0d)", what, job_label[b],
+                       job_points_cycle[b], job_label[b - 1], job_first_cycle[b - 1]));
+      $display("%s: %s ended %0d cycles after %s", what, job_label[b], job_last_cycle[b] - job_last_cycle[b - 1],
+               job_label[b - 1]);
+    end
+    span = job_last_cycle[first_job + count - 1] - job_last_cycle[first_job];
+    step_cycles = (span + (count - 1) * loop_len - 1) / ((count - 1) * loop_len);
+    $display("FIGURE step_cycles %0d", step_cycles);
+    $display("FIGURE lanes %0d", lanes);
+    if (step_cycles * lanes > 190_000)
+      fail($sformatf("%s: %0d cycles a step at %0d lanes is over 190,000 lane cycles", what, step_cycles, lanes));
+  endfunction
+
   // workload
   task automatic run_workload();
     logic [31:0] status;
     bit overlap_seen;
-    longint span;
-    longint step_cycles;
 
     power_on();
     arm_watchdog(4 * COEF_BEATS + WORKLOAD_BATCHES * batch_cycles(WORKLOAD_LOOP));
@@ -1391,24 +1416,23 @@ module mle_tb;
     end
     clk_wait(16);
     check_idle("workload");
-
-    // each batch's points taken while the batch before it ran
-    for (int b = 1; b < WORKLOAD_BATCHES; b++)
-      if (job_points_cycle[b] > job_first_cycle[b - 1])
-        fail($sformatf("workload: points of batch %0d taken at cycle %0d, after batch %0d had ended (%0d)", b,
-                       job_points_cycle[b], b - 1, job_first_cycle[b - 1]));
     if (!overlap_seen)
       fail("workload: STATUS never showed results streaming while a batch ran");
+    report_step_cycles(0, WORKLOAD_BATCHES, WORKLOAD_LOOP, "workload");
+  endtask
 
-    for (int b = 1; b < WORKLOAD_BATCHES; b++)
-      $display("workload: batch %0d ended %0d cycles after batch %0d", b, job_last_cycle[b] - job_last_cycle[b - 1],
-               b - 1);
-    span = job_last_cycle[WORKLOAD_BATCHES - 1] - job_last_cycle[0];
-    step_cycles = (span + (WORKLOAD_BATCHES - 1) * WORKLOAD_LOOP - 1) / ((WORKLOAD_BATCHES - 1) * WORKLOAD_LOOP);
-    $display("FIGURE step_cycles %0d", step_cycles);
-    $display("FIGURE lanes %0d", lanes);
-    if (step_cycles * lanes > 190_000)
-      fail($sformatf("workload: %0d cycles a step at %0d lanes is over 190,000 lane cycles", step_cycles, lanes));
+  // full loop of 63 steps, with the next batch's points taken while each batch runs
+  task automatic run_full_loop();
+    power_on();
+    arm_watchdog(4 * COEF_BEATS + FULL_LOOP_BATCHES * batch_cycles(FULL_LOOP));
+    load_coefficients(1);
+    set_control(1, FULL_LOOP);
+    for (int b = 0; b < FULL_LOOP_BATCHES; b++)
+      queue_batch(b, FULL_LOOP);
+    wait_results(FULL_LOOP_BATCHES * batch_cycles(FULL_LOOP), "full loop");
+    clk_wait(16);
+    check_idle("full_loop");
+    report_step_cycles(0, FULL_LOOP_BATCHES, FULL_LOOP, "full_loop");
   endtask
 
   // a second coefficient set after a batch
@@ -1690,7 +1714,7 @@ module mle_tb;
     int jobs_before;
 
     power_on();
-    arm_watchdog(40 * COEF_BEATS + 2 * batch_cycles(1));
+    arm_watchdog(44 * COEF_BEATS + 5 * batch_cycles(1));
     set_control(1, 1);
 
     note("points with no coefficients");
@@ -1698,20 +1722,26 @@ module mle_tb;
     wait_results(4000, "points with no coefficients");
     check_idle("points with no coefficients");
 
-    note("rejected coefficient packets, then points behind them");
-    coefficients_of(1, beats);
-    beats = beats[0:299];
-    queue_coefficients(beats, 1, "short coefficient packet");
-    coefficients_of(1, beats);
-    put_element(beats, 500, MODULUS);
-    queue_coefficients(beats, 1, "coefficient element 500 equal to p");
+    note("a batch, rejected coefficient packets, points behind them, good coefficients and a batch");
+    load_coefficients(1);
+    queue_batch(2, 1);
     coefficients_of(1, beats);
     beats.push_back(random_beat());
     beats.push_back(random_beat());
     beats.push_back(random_beat());
     queue_coefficients(beats, 1, "long coefficient packet");
+    coefficients_of(2, beats);
+    put_element(beats, 500, MODULUS);
+    queue_coefficients(beats, 2, "coefficient element 500 equal to p");
+    // the short packet leaves the second set in the first 100 elements, so batch 3 is exact only if the good
+    // packet after it is written whole
+    coefficients_of(2, beats);
+    beats = beats[0:299];
+    queue_coefficients(beats, 2, "short coefficient packet");
     queue_batch(1, 1);
-    wait_results(4 * COEF_BEATS + 8000, "rejected coefficient packets");
+    queue_coefficient_set(1);
+    queue_batch(3, 1);
+    wait_results(5 * COEF_BEATS + 3 * batch_cycles(1), "rejected coefficient packets");
     check_idle("rejected coefficient packets");
 
     clear_errors();
@@ -1728,9 +1758,12 @@ module mle_tb;
     check_idle("coefficients just below p");
     load_coefficients(1);
 
-    note("every kind of bad points packet, queued behind a batch");
+    note("a rejected points packet between two batches, then every kind of bad points packet");
     queue_batch(0, 1);
-    for (int k = 0; k < BAD_PACKETS; k++) begin
+    bad_points_of(0, beats);
+    queue_points(beats, -1, 0, "points_bad packet 0");
+    queue_batch(7, 1);
+    for (int k = 1; k < BAD_PACKETS; k++) begin
       bad_points_of(k, beats);
       queue_points(beats, -1, 0, $sformatf("points_bad packet %0d", k));
     end
@@ -1758,7 +1791,7 @@ module mle_tb;
       put_element(beats, (5 * k) % 16, MODULUS + (384'd1 << (32 * k)));
       queue_points(beats, -1, 0, $sformatf("element p + 2^%0d", 32 * k));
     end
-    wait_sent(2 * batch_cycles(1), "bad points behind a batch");
+    wait_sent(3 * batch_cycles(1), "bad points behind a batch");
 
     note("second coefficient set behind the jobs");
     jobs_before = jobs;
@@ -1872,10 +1905,85 @@ module mle_tb;
     check_idle("crossing");
   endtask
 
+  // Rejected packets from the first beat the port takes after a core reset. A command left over from before the
+  // reset would clear some of them.
+  task automatic events_after_core_reset(input string what);
+    first_core_cycle();
+    one_beat_packets(1, 2);
+    one_beat_packets(0, 1);
+    one_beat_packets(1, 2);
+    wait_source_beats(1, 40, what);
+    if (source_first_cycle > core_rise_cycle + 10)
+      fail($sformatf("%s: first beat taken %0d cycles after the reset ended", what,
+                     source_first_cycle - core_rise_cycle));
+    wait_results(4000, what);
+    check_idle(what);
+  endtask
+
+  // a core reset of the minimum length, asserted some clk cycles and quarter cycles from now
+  task automatic core_reset_after(input int cycles, input int quarters);
+    clk_wait(cycles);
+    #(quarters * period_ps / 4000.0);
+    assert_core_reset();
+    #(CORE_RESET_CYCLES * period_ps / 1000.0);
+    rst_n = 1;
+    core_rise_cycle = cycle;
+  endtask
+
+  int okay_answers;
+  int slverr_answers;
+  int okay_bound;
+  int slverr_bound;
+
+  // A CMD write whose effect lands before the core reset falls must be answered OKAY, and one that lands once
+  // STATUS.CORE_RESET has had time to read 1, and before the reset ends, must be answered SLVERR. Either way no
+  // command may act after the reset.
+  task automatic clear_around_core_reset(input int delay, input int quarters);
+    access_t access;
+    longint taken;
+    string what;
+    what = $sformatf("CMD beside a core reset after %0d clk cycles and %0d quarters", delay, quarters);
+    fork
+      begin
+        @(posedge axil_clk);
+        clk_wait(19);
+        axil_write(REG_CMD, 32'h1, 4'hF, 0, 0, access);
+      end
+      begin
+        @(posedge axil_clk);
+        core_reset_after(delay, quarters);
+        events_after_core_reset(what);
+      end
+    join
+
+    // the handshake is at the edge after the sampled cycle, and the write acts one axil_clk cycle later
+    taken = access.aw_taken > access.w_taken ? access.aw_taken : access.w_taken;
+    if (!access.ok)
+      fail($sformatf("%s: no response", what));
+    else if (access.response !== OKAY && access.response !== SLVERR)
+      fail($sformatf("%s: answered %b", what, access.response));
+    if (core_fall_cycle >= taken + 3) begin
+      okay_bound++;
+      if (access.response !== OKAY)
+        fail($sformatf("%s: taken at cycle %0d, reset at %0d, answered %b", what, taken, core_fall_cycle,
+                       access.response));
+    end
+    if (taken >= core_fall_cycle + 8 && taken + 3 <= core_rise_cycle) begin
+      slverr_bound++;
+      if (access.response !== SLVERR)
+        fail($sformatf("%s: taken at cycle %0d, reset at %0d, answered %b", what, taken, core_fall_cycle,
+                       access.response));
+    end
+    if (access.response === OKAY)
+      okay_answers++;
+    else
+      slverr_answers++;
+  endtask
+
   // core reset alone, in the middle of every kind of traffic
   task automatic run_reset_core();
     power_on();
-    arm_watchdog(40 * COEF_BEATS + 3 * batch_cycles(1));
+    arm_watchdog(44 * COEF_BEATS + 3 * batch_cycles(1) + 100_000);
     set_control(1, 1);
 
     traffic_on = 1;
@@ -1923,6 +2031,44 @@ module mle_tb;
     axil_wait(8);
     check_idle("after a long core reset");
 
+    // the core's copy of the command state must follow the register side through the reset
+    note("an odd number of clears, then a core reset alone");
+    for (int k = 0; k < 4; k++) begin
+      repeat (k == 0 ? 1 : 2)
+        clear_errors();
+      check_idle($sformatf("%0d clears", 2 * k + 1));
+      pulse_resets(1, 0, k, CORE_RESET_CYCLES, 0);
+      events_after_core_reset($sformatf("events after %0d clears and a core reset", 2 * k + 1));
+    end
+
+    // the reset lands while the head is granted, just before or as it is taken
+    note("core resets while a packet head waits at the port");
+    for (int k = 0; k < 48; k++) begin
+      string kind;
+      string what;
+      kind = k < 24 ? "points" : "coefficient";
+      what = $sformatf("core reset %0d quarter cycles after a %s head", 4 * ((k % 24) / 4) + 2 * (k % 4) + 1, kind);
+      clk_align();
+      one_beat_packets(k >= 24, 1);
+      @(negedge clk);
+      core_reset_after((k % 24) / 4, 2 * (k % 4) + 1);
+      events_after_core_reset(what);
+    end
+
+    note("CMD writes around a core reset assertion");
+    okay_answers = 0;
+    slverr_answers = 0;
+    okay_bound = 0;
+    slverr_bound = 0;
+    for (int k = 0; k < 48; k++)
+      clear_around_core_reset(10 + k / 2, 2 * (k % 2) + 1);
+    $display("CMD around a core reset: %0d answered OKAY (%0d had to), %0d SLVERR (%0d had to)", okay_answers,
+             okay_bound, slverr_answers, slverr_bound);
+    if (okay_bound == 0 || slverr_bound == 0 || okay_bound + slverr_bound == 48)
+      fail("CMD around a core reset: the sweep missed part of the window");
+    clear_errors();
+    check_idle("after the CMD sweep");
+
     note("a batch cut off half way, then points offered at once with no coefficients");
     load_coefficients(1);
     queue_batch(0, 1);
@@ -1934,16 +2080,22 @@ module mle_tb;
     wait_results(4000, "points after the reset");
     check_idle("batch cut off");
 
-    note("a result cut off part way through");
-    load_coefficients(1);
-    queue_batch(2, 1);
+    note("a result cut off part way through, then coefficients offered in the first cycle after the reset");
+    load_coefficients(2);
+    queue_batch(0, 1);
     wait_sink_beats(50, batch_cycles(1), "result before a core reset");
     pulse_resets(1, 0, $urandom_range(3), CORE_RESET_CYCLES, 0);
-    axil_wait(8);
-    check_idle("result cut off");
 
-    load_coefficients(1);
-    queue_batch(0, 1);
+    // the memory still holds the second set, so the batch is exact only if every beat of the first set was written
+    first_core_cycle();
+    queue_coefficient_set(1);
+    wait_sent(4 * COEF_BEATS, "coefficients after a core reset");
+    if (source_first_cycle > core_rise_cycle + 10)
+      fail($sformatf("coefficients after a core reset: first beat taken %0d cycles after the reset ended",
+                     source_first_cycle - core_rise_cycle));
+    wait_status(COEF_VALID_BIT, 1, 2000, "coefficients after a core reset");
+    check_idle("result cut off");
+    queue_batch(4, 1);
     wait_results(batch_cycles(1), "batch after core resets");
     clear_errors();
     check_idle("reset_core");
@@ -2005,6 +2157,17 @@ module mle_tb;
     one_beat_packets(0, 2);
     wait_results(4000, "two rejected packets");
     check_idle("before the register resets");
+    for (int phase = 0; phase < 4; phase++) begin
+      string what;
+      what = $sformatf("register reset alone after one clear, phase %0d", phase);
+      pulse_resets(0, 1, phase, 0, AXIL_RESET_CYCLES);
+      first_axil_read(what);
+      check_idle(what);
+      set_control(1, 1);
+      one_beat_packets(0, 1);
+      wait_results(4000, what);
+      check_idle(what);
+    end
 
     cut_clear(8, 0, 1, "CMD cut before W");
     cut_clear(-8, 0, 2, "CMD cut before AW");
@@ -2173,6 +2336,7 @@ module mle_tb;
     arm_watchdog(20_000);
     case (test_name)
       "workload": run_workload();
+      "full_loop": run_full_loop();
       "reload": run_reload();
       "backpressure": run_backpressure();
       "registers": run_registers();

@@ -1,0 +1,17 @@
+module ICGx1_ASAP7_75t_R (
+  output wire GCLK,
+  input  wire ENA,
+  input  wire SE,
+  input  wire CLK
+);
+
+  reg enable_latch;
+
+  // transparent while CLK is low
+  always_latch
+    if (!CLK)
+      enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
