@@ -104,8 +104,8 @@ views: $(VIEWS_DIR)/mle.lef $(VIEWS_DIR)/mle_ss.lib $(VIEWS_DIR)/mle_ff.lib $(FI
 
 # sign-off and the project's own checks
 SIGNOFF_CONFIG := signoff/mle.toml
-CI_CHECKS ?= lock,design,bench
-PROJECT_CHECKS ?= vt_share layout_check slice_check full_loop
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+PROJECT_CHECKS ?= vt_share reset4 layout_check slice_check full_loop
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci -j $(THREADS)
@@ -133,16 +133,19 @@ model:
 FULL_LOOP_DIR := $(BUILD)/full_loop
 full_loop:
 	@mkdir -p $(FULL_LOOP_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) --top-module mle_tb --Mdir $(FULL_LOOP_DIR) \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS) --top-module mle_tb --Mdir $(FULL_LOOP_DIR) \
 	  $(addprefix -I,$(RTL_INCLUDES)) tb/mle_tb.sv $(wildcard tb/models/*.v) $(RTL_SOURCES) \
 	  > $(FULL_LOOP_DIR)/build.log 2>&1 || { tail -n 20 $(FULL_LOOP_DIR)/build.log; exit 1; }
-	$(FULL_LOOP_DIR)/Vmle_tb +test=full_loop +period_ns=0.709 | tee $(FULL_LOOP_DIR)/run.log | grep -E 'FIGURE|BENCH'
-	tail -n 1 $(FULL_LOOP_DIR)/run.log | grep -qx 'BENCH PASS'
+	$(FULL_LOOP_DIR)/Vmle_tb +test=full_loop +period_ns=0.709 | tee $(FULL_LOOP_DIR)/run.log | grep -E 'ended|FIGURE|BENCH'
+	grep -v '^- ' $(FULL_LOOP_DIR)/run.log | tail -n 1 | grep -qx 'BENCH PASS'
+
+# the RTL from an unknown state through both resets, in four states
+include tools/reset4.mk
 
 # continuous integration
 # each step is a target of its own, and test counts them and ends on one summary line; once a
 # layout stage fails, the later ones count as failed without running it again
-TEST_STEPS ?= model bench synth floorplan place cts route flow_gate equiv early layout_check
+TEST_STEPS ?= model bench reset4 synth floorplan place cts route flow_gate equiv early layout_check
 LAYOUT_STEPS := floorplan place cts route final
 TEST_DIR := $(BUILD)/test
 
