@@ -1,0 +1,46 @@
+# supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# keep-out
+# pdngen keeps to blockages, and the floorplan's cover M1 to M7; these close M8 and M9 over the
+# square while the grid is built and are removed after it, so the mesh has an opening there
+set block [ord::get_db_block]
+foreach blockage [$block getObstructions] {
+  if {[[$blockage getBBox] getTechLayer] eq [[ord::get_db_tech] findLayer M7]} {
+    set box [$blockage getBBox]
+    foreach layer {M8 M9} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+
+# core grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 1.712 -pitch 21.6 -offset 1.356
+add_pdn_stripe -grid core -layer M8 -width 1.0 -spacing 1.0 -pitch 21.6 -offset 0.849
+add_pdn_stripe -grid core -layer M9 -width 1.0 -spacing 1.0 -pitch 21.6 -offset 1.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# M6 and M8 both run east-west, so a stacked via between them would lie along the whole
+# strap and close M7 to signals; narrow M7 straps under the M9 straps take the vias instead.
+# The cut pitches keep the V6, V7 and V8 arrays at the deck's spacing
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macros
+# a second set of M5 straps over each macro, tied to its M4 rails
+define_pdn_grid -name macro -voltage_domains CORE -macro -default -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.38
+add_pdn_connect -grid macro -layers {M4 M5}
+add_pdn_connect -grid macro -layers {M5 M6}
