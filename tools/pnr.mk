@@ -7,8 +7,8 @@ PNR_EXE ?= /usr/local/bin/laypnr
 PICTURE_EXE ?= openroad
 PNR_THREADS ?= 4
 PNR_WORK ?= $(CURDIR)/build/pnr
-PNR_INPUT ?= $(CURDIR)/$(or $(SYNTH_NETLIST),build/synth/mle.v)
-PNR_SDC ?= $(CURDIR)/constraints/flow.sdc
+PNR_INPUT ?= $(or $(SYNTH_NETLIST),build/synth/mle.v)
+PNR_SDC ?= constraints/flow.sdc
 PNR_FLOW := $(CURDIR)/flow
 PNR_CONFIG := $(PNR_FLOW)/config.mk
 PNR_RESULTS = $(PNR_WORK)/results/asap7/mle/base
@@ -20,7 +20,7 @@ PNR_REPORTS = $(PNR_WORK)/reports/asap7/mle/base
 PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_CONFIG) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(PNR_WORK) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
-  SYNTH_NETLIST_FILES=$(PNR_INPUT) SDC_FILE=$(PNR_SDC) \
+  SYNTH_NETLIST_FILES=$(abspath $(PNR_INPUT)) SDC_FILE=$(abspath $(PNR_SDC)) \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 PNR_RUN = $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit
 
