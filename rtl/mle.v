@@ -257,9 +257,6 @@ module mle #(
   wire [LANES-1:0]        lane_load_b;
   wire [1:0]              adder_load_a;
   wire [1:0]              adder_load_b;
-  // verilator lint_off UNUSEDSIGNAL
-  wire [3:0]              host_phase;
-  // verilator lint_on UNUSEDSIGNAL
 
   mle_sequencer #(
     .LANES (LANES)
@@ -277,7 +274,6 @@ module mle #(
     .job_ready      (job_ready),
     .batch_done     (batch_done),
     .engine_idle    (engine_idle),
-    .host_phase     (host_phase),
     .host_slot      (host_slot),
     .bank_valid     (bank_valid),
     .bank_write     (bank_write),
@@ -366,6 +362,7 @@ module mle #(
   );
 
   // lanes, in groups of three
+  // the table times every result, so the units' done and valid flags are not read
   // verilator lint_off UNUSEDSIGNAL
   wire [LANES-1:0] lane_done;
   wire [1:0]       adder_valid;

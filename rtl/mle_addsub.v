@@ -12,7 +12,10 @@ module mle_addsub (
   output wire         valid
 );
 
+  // the header is shared with the sequencer and the tests; the latency and the add code are not read here
+  // verilator lint_off UNUSEDPARAM
 `include "mle_addsub_timing.vh"
+  // verilator lint_on UNUSEDPARAM
 
   localparam [383:0] P = 384'h1a0111ea397fe69a4b1ba7b6434bacd764774b84f38512bf6730d2a0f6b0f6241eabfffeb153ffffb9feffffffffaaab;
   localparam [383:0] MINUS_P = ~P + 384'd1;

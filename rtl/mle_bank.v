@@ -87,22 +87,22 @@ module mle_bank (
     end
   endgenerate
 
-  // one request per bank and cycle, checked once a reset has been seen
-  // synthesis translate_off
-  reg checking_q = 1'b0;
+  // checks start at the second clock edge that samples the reset: the power-up state is
+  // arbitrary, and only from the second edge on do all reset distribution registers agree
+  reg checking = 1'b0;
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checking_q <= 1'b1;
-    end
+  initial begin
+    @(posedge clk iff !rst_n);
+    @(posedge clk iff !rst_n);
+    checking = 1'b1;
   end
 
+  // one request per bank and cycle
   always @(posedge clk) begin
-    if (rst_n && checking_q) begin
+    if (rst_n && checking) begin
       assert (!(core_valid && host_valid))
         else $error("bank: core and host request in the same cycle");
     end
   end
-  // synthesis translate_on
 
 endmodule

@@ -1,5 +1,5 @@
 module mle_csr #(
-  parameter LANES = 6,
+  parameter LANES = 3,
   parameter READ_LATENCY = 4
 ) (
   input  wire        axil_clk,

@@ -448,8 +448,18 @@ module mle_host_in (
   assign points_rejected = points_rejected_q;
   assign coef_rejected = coef_rejected_q;
 
+  // checks start at the second clock edge that samples the reset: the power-up state is
+  // arbitrary, and only from the second edge on do all reset distribution registers agree
+  reg checking = 1'b0;
+
+  initial begin
+    @(posedge clk iff !rst_n);
+    @(posedge clk iff !rst_n);
+    checking = 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!(token_push & token_full));
       assert (!(points_release & ~area_full_q));
       assert (!(element_take & in_points & write_pending_q));

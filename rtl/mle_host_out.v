@@ -189,8 +189,18 @@ module mle_host_out #(
   assign host_read = read_pending_q;
   assign host_addr = host_addr_q;
 
+  // checks start at the second clock edge that samples the reset: the power-up state is
+  // arbitrary, and only from the second edge on do all reset distribution registers agree
+  reg checking = 1'b0;
+
+  initial begin
+    @(posedge clk iff !rst_n);
+    @(posedge clk iff !rst_n);
+    checking = 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!(job_valid & busy_q));
     end
   end

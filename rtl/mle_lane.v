@@ -10,8 +10,6 @@ module mle_lane (
   output wire         done
 );
 
-`include "mle_lane_timing.vh"
-
   localparam [383:0] P = 384'h1a0111ea397fe69a4b1ba7b6434bacd764774b84f38512bf6730d2a0f6b0f6241eabfffeb153ffffb9feffffffffaaab;
 
   function [31:0] prime_limb;
@@ -53,7 +51,10 @@ module mle_lane (
   reg          acc_valid_q;
   reg  [10:0]  mul1_tag_q;
   reg  [10:0]  mul2_tag_q;
+  // bit 8 clears the head word at the mul2 stage, so its accumulate copy is never read
+  // verilator lint_off UNUSEDSIGNAL
   reg  [10:0]  acc_tag_q;
+  // verilator lint_on UNUSEDSIGNAL
 
   reg  [31:0]  head_q;
   reg  [31:0]  top_q;
@@ -308,8 +309,18 @@ module mle_lane (
   // operand hold and start spacing
   wire holding = start | (issue_q & ~(digit_last & (reduce_q | limb_last)));
 
+  // checks start at the second clock edge that samples the reset: the power-up state is
+  // arbitrary, and only from the second edge on do all reset distribution registers agree
+  reg checking = 1'b0;
+
+  initial begin
+    @(posedge clk iff !rst_n);
+    @(posedge clk iff !rst_n);
+    checking = 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!(start && issue_q))
         else $error("mle_lane: start closer than LANE_INTERVAL");
       assert (!((load_a || load_b) && holding))

@@ -1,5 +1,5 @@
 module mle_sequencer #(
-  parameter LANES = 6
+  parameter LANES = 3
 ) (
   input  wire                     clk,
   input  wire                     rst_n,
@@ -22,7 +22,6 @@ module mle_sequencer #(
   output wire                     engine_idle,
 
   // host cycles: host_slot is high the cycle before a bank address register holds host_phase 15
-  output wire [3:0]               host_phase,
   output wire                     host_slot,
 
   // bank requests, one cycle before the bank address register: S0, S1, C0 to C3
@@ -50,7 +49,10 @@ module mle_sequencer #(
 
 `include "mle_params.vh"
 `include "mle_lane_timing.vh"
+  // only the latency is read here, since the table carries the op codes
+  // verilator lint_off UNUSEDPARAM
 `include "mle_addsub_timing.vh"
+  // verilator lint_on UNUSEDPARAM
 `include "mle_schedule.vh"
 
   localparam COPIES = SLOT_COPIES;
@@ -168,10 +170,12 @@ module mle_sequencer #(
     end
   endfunction
 
-  // count value one cycle before the given one
+  // count value one cycle before the given one; it is below ROUND_LENGTH, so nine bits hold it
   function [8:0] count_before;
     input integer count;
+    // verilator lint_off UNUSEDSIGNAL
     integer previous;
+    // verilator lint_on UNUSEDSIGNAL
     begin
       previous = (count + ROUND_LENGTH - 1) % ROUND_LENGTH;
       count_before = previous[8:0];
@@ -926,7 +930,6 @@ module mle_sequencer #(
   assign job_zero = job_zero_q;
   assign batch_done = batch_done_q;
   assign engine_idle = ~(in_batch_q | good_pending_q | zero_pending_q | next_valid_q | lane_valid_q | write_valid_q);
-  assign host_phase = host_phase_q;
   assign host_slot = host_slot_q;
   assign bank_valid = bank_valid_q;
   assign bank_write = bank_write_q;
@@ -940,9 +943,10 @@ module mle_sequencer #(
   assign adder_op = adder_op_q;
 
   // checks: one request a bank and cycle (R1), and every operand load READ_LATENCY after its read (R4);
-  // they begin once a reset has been seen, because the power-up state is arbitrary
+  // they start at the second clock edge that samples the reset, because the power-up state is
+  // arbitrary and only from the second edge on do all reset distribution registers agree
   // synthesis translate_off
-  reg                     checking_q = 1'b0;
+  reg                     checking = 1'b0;
   reg [DESTINATIONS-1:0]  read_a_history [1:LOAD_DELAY];
   reg [DESTINATIONS-1:0]  read_b_history [1:LOAD_DELAY];
   reg [3:0]               bank_requests [0:5];
@@ -955,10 +959,10 @@ module mle_sequencer #(
   integer h;
   integer q;
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checking_q <= 1'b1;
-    end
+  initial begin
+    @(posedge clk iff !rst_n);
+    @(posedge clk iff !rst_n);
+    checking = 1'b1;
   end
 
   always @(*) begin
@@ -982,7 +986,7 @@ module mle_sequencer #(
   end
 
   always @(posedge clk) begin
-    if (rst_n && checking_q) begin
+    if (rst_n && checking) begin
       for (q = 0; q < 6; q = q + 1) begin
         assert (bank_requests[q] <= 4'd1)
           else $error("sequencer: %0d requests for bank %0d in one cycle", bank_requests[q], q);

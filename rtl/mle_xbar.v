@@ -1,5 +1,5 @@
 module mle_xbar #(
-  parameter LANES = 6
+  parameter LANES = 3
 ) (
   input  wire                 clk,
   input  wire                 rst_n,

@@ -312,7 +312,7 @@ module tb_csr;
 
     // identification and reset values
     axil_read(ADDR_ID, 32'h4D4C4531, OKAY, "ID");
-    axil_read(ADDR_CONFIG, 32'h00000046, OKAY, "CONFIG");
+    axil_read(ADDR_CONFIG, 32'h00000043, OKAY, "CONFIG");
     axil_read(ADDR_CTRL, 32'h00003F00, OKAY, "CTRL after reset");
     axil_read(ADDR_CMD, 32'd0, OKAY, "CMD");
     axil_read(ADDR_STATUS, 32'd0, OKAY, "STATUS after reset");
