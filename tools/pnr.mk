@@ -84,9 +84,12 @@ pnr-picture: $(PNR_WORK)/placed.png
 $(PNR_RESULTS)/3_place.odb.def: $(PNR_RESULTS)/3_place.odb
 	$(PNR_MAKE) $(notdir $@)
 
+# cells vanish from a picture drawn coarser than 0.25 um a pixel, so it is drawn at that and
+# scaled down to 800 pixels of 32 colours for the documents
 $(PNR_WORK)/placed.png: $(PNR_RESULTS)/3_place.odb.def
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LAYERS=none \
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$< PICTURE_PNG=$(PNR_WORK)/placed_full.png PICTURE_LAYERS=none \
 	  $(PICTURE_EXE) -exit $(PNR_FLOW)/picture.tcl > $(PNR_WORK)/picture.log 2>&1
+	convert $(PNR_WORK)/placed_full.png -resize 800x -colors 32 PNG8:$@
 
 pnr-clean:
 	rm -rf $(PNR_WORK)
