@@ -50,10 +50,11 @@ set_output_delay {*}$axil -max 710 $axil_outputs
 set_output_delay {*}$axil -min 0 $axil_outputs
 
 # test ports
-# scan_en is left free here so that the shift paths stay timed and get hold repair; half a clk
-# period at the port leaves its buffer tree the rest
+# scan_en is static in both modes: sign-off holds it at 0 in func and times it at 10 ns in shift.
+# The flow leaves it free only so that the shift paths get hold repair, and gives it no budget.
+# scan_in reaches only the first scan input of each chain, which shifts at 10 ns, so it has none either
 set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -max 354 $scan_inputs
+set_input_delay {*}$core -max 0 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 354 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

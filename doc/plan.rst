@@ -470,8 +470,8 @@ is unread.
 Clock gates sit on the lane operand (A, B), sum (T) and result (R) registers, on each segment of the
 crossbar registers, on the bank write data and read registers and on idle add/subtract units. Their
 test enable is ``scan_en``, so every gated clock runs in shift. In ``test_mode`` the synchronizers
-are bypassed and each reset comes straight from its port. The flow's SDC leaves ``scan_en`` and
-``test_mode`` free so that shift paths get hold repair.
+are bypassed and each reset comes straight from its port. The flow's SDC holds ``test_mode`` at 0
+and leaves ``scan_en`` free, with no port budget, so that shift paths get hold repair.
 
 
 Floorplan
@@ -578,7 +578,11 @@ area, its crossbar registers included, which by the trial synthesis is about 13 
 17 um for an add/subtract unit. Control to a column is registered in that column and replicated for
 each 64-bit segment. A script places the scripted registers (lane ``a_q``, ``b_q``, ``t_q``,
 ``r_q``, add/subtract ``a_q``, ``b_q``, ``s1_*``, ``s2_*``, ``r_q``) on their sites before global
-placement. After detailed routing at least 95% of them lie within 2 um of their sites and none has
+placement. The exception is the lane's sum ``t_q``, a delay line read at word 0 and written at
+words 10 and 11. Its words form a folded ring of 16-row steps on the first rows above the keep-out
+(words 12, 0, 11, 1, 10, 2, 9, 3, 8, 4, 7, 5, 6 from the bottom), so that every shift spans at most
+two steps, and the multiplier's ``product_q`` and the accumulator's ``head_q``, ``carry_q`` and
+``top_q`` are placed beside its lower half. After detailed routing at least 95% of them lie within 2 um of their sites and none has
 left its column.
 
 Pins
@@ -688,17 +692,17 @@ all six read buses cross it inside the lane group and the square takes 44 um of 
 leaves out M2 and takes M4 at half. Global routing checks every boundary, and its overflow at each
 is recorded with the first full-size placement (``runs/place_1.rst``).
 
-==============================  ==========================
-Boundary                        Global-route overflow
-==============================  ==========================
-W1                              to be measured
-W2                              to be measured
-Field beside the keep-out       to be measured
-E1 and E2                       to be measured
-E3 and E4                       to be measured
-E5 and E6                       to be measured
-E7                              to be measured
-==============================  ==========================
+==============================  ============================
+Boundary                        Global-route use, upper/band
+==============================  ============================
+W1                              74% / 38%
+W2                              159% / 64%
+Field beside the keep-out       229% / 173%
+E1 and E2                       176% / 154%
+E3 and E4                       58% / 106%
+E5 and E6                       34% / 48%
+E7                              2% / 14%
+==============================  ============================
 
 
 Power grid

@@ -39,8 +39,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_open.tcl
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/slice_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-# cells fill about half of the free rows, so a target near that spreads the field's logic over
-# the channels and the band evenly; a higher one keeps each unit together
+# cells fill under half of the free rows, so a target near that spreads the field's logic over
+# the channels and the band evenly; a higher one keeps each unit together. At 0.60 the band and
+# channel cuts took more wires than the field gave up
 export PLACE_DENSITY = 0.70
 
 # clock tree
@@ -61,3 +62,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_demand.tcl
+# the router keeps going and writes its database when tracks run short, so that every run reaches
+# the overflow, slack and cell figures; detailed routing waits for an overflow of zero
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose

@@ -121,6 +121,9 @@ for {set step 0} {$step < 40} {incr step} {
 puts [format "clock tree: clk mean latency %.1f, axil_clk %.1f after %d root buffers" \
   [mean_clock_arrival clk slow] [mean_clock_arrival axil_clk slow] $step]
 read_sdc $::env(FLOW_SDC)
+# scan_en never changes in a mode that sign-off times, so its own paths need no hold padding;
+# the constraint stays out of flow.sdc, where func.sdc's case analysis would leave it matching nothing
+set_false_path -hold -from [get_ports scan_en]
 
 # timing repair on the built tree, hold with the delay cells
 repair_timing_helper -setup

@@ -32,7 +32,8 @@ foreach inst [$block getInsts] {
 
 # scripted registers by unit
 # names as written by synthesis, with either separator, with or without a _reg suffix
-set pattern {^(.*?)[./]((?:a_q|b_q|t_q|r_q|s1_[a-z0-9_]+|s2_[a-z0-9_]+))(?:_reg)?\[(\d+)\]}
+set pattern {^(.*?)[./]((?:a_q|b_q|t_q|r_q|head_q|top_q|carry_q|product_q|s1_[a-z0-9_]+|s2_[a-z0-9_]+))(?:_reg)?\[(\d+)\]}
+set accumulator {head_q top_q carry_q product_q}
 set registers [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} {
@@ -42,12 +43,18 @@ foreach inst [$block getInsts] {
   if {![regexp $pattern $name -> unit vector bit]} {
     continue
   }
+  if {$vector eq "product_q"} {
+    regsub {[./]u_mul$} $unit {} unit
+  }
   if {[regexp {lane} [lindex [split $unit ./] end]]} {
-    if {$vector ni {a_q b_q t_q r_q}} {
+    if {$vector ni [concat {a_q b_q t_q r_q} $accumulator]} {
       continue
     }
     set kind lane
   } elseif {[regexp {addsub} [lindex [split $unit ./] end]]} {
+    if {$vector in $accumulator} {
+      continue
+    }
     set kind adder
   } else {
     continue
@@ -154,6 +161,14 @@ set row_microns [expr {double($row_height) / $units}]
 set guard_low [expr {floor($guard_low / $row_microns) * $row_microns}]
 set guard_high [expr {ceil($guard_high / $row_microns) * $row_microns}]
 set span [expr {$height - ($guard_high - $guard_low)}]
+
+# running sum of a lane
+# the 13 words of T form a ring of 16-row steps on the first rows above the keep-out, two
+# columns wide, folded so that each shift edge spans at most two steps and words 0, 10 and 11,
+# which the accumulator reads and writes, lie near its foot. Word 12 only meets the accumulator
+# and takes the lowest step
+set ring_order {12 0 11 1 10 2 9 3 8 4 7 5 6}
+set ring_foot [expr {round($guard_high * $units)}]
 proc bit_y {bit} {
   set position [expr {($bit + 0.5) / $::bits * $::span}]
   if {$position >= $::guard_low} {
@@ -199,15 +214,18 @@ foreach unit $columns {
   set column_x2 [expr {$column_x1 + $column_width}]
   set offset [expr {$offset + $column_width}]
 
-  # a slot of the column for each 384-bit register, one for bits above 383, and one shared by
-  # the per-segment registers (12 bits, one for each 32-bit segment)
+  # a slot of the column for each 384-bit register, one for bits above 383 (for a lane, the
+  # east column of its ring), and one shared by the per-segment registers (12 bits, one for each
+  # 32-bit segment)
   set entries [dict get $registers "$kind $unit"]
+  set near_ring [lmap entry $entries {expr {[lindex $entry 0] in $accumulator ? $entry : [continue]}}]
+  set entries [lmap entry $entries {expr {[lindex $entry 0] in $accumulator ? [continue] : $entry}}]
   set size [dict create]
   foreach entry $entries {
     dict incr size [lindex $entry 0]
   }
   set slots {}
-  foreach group {xbar* a_q b_q t_q s1_* s2_* r_q} {
+  foreach group {xbar* a_q b_q s1_* s2_* r_q t_q} {
     foreach vector [lsort [dict keys $size $group]] {
       if {[dict get $size $vector] >= $bits} {
         lappend slots $vector
@@ -243,6 +261,13 @@ foreach unit $columns {
   set placements {}
   foreach entry $entries {
     lassign $entry vector bit inst
+    if {$vector eq "t_q"} {
+      set word [expr {$bit / 32}]
+      set slot [expr {$bit % 32 < 16 ? [lsearch $slots t_q] : $wide_slot}]
+      set ring_row [expr {16 * [lsearch $ring_order $word] + $bit % 16}]
+      lappend placements [list $slot [expr {$ring_foot + $ring_row * $row_height}] $inst]
+      continue
+    }
     if {$vector in $segment_vectors} {
       set slot $segment_slot
       set height_bit [expr {32 * $bit + 16 + 2 * [lsearch $segment_vectors $vector]}]
@@ -253,15 +278,25 @@ foreach unit $columns {
       set slot [lsearch $slots $vector]
       set height_bit $bit
     }
-    lappend placements [list $slot $height_bit $inst]
+    lappend placements [list $slot [bit_y $height_bit] $inst]
   }
-  foreach placement [lsort -integer -index 0 $placements] {
-    lassign $placement slot height_bit inst
+
+  # the multiplier's product and the accumulator's inputs go last, into the free sites beside the
+  # ring's lower half, bit j of the five registers in rows 4j to 4j + 3
+  set placements [lsort -integer -index 0 $placements]
+  foreach entry $near_ring {
+    lassign $entry vector bit inst
+    set order [expr {[lsearch {head_q carry_q top_q product_q} $vector] + $bit / 32}]
+    set row [expr {(5 * ($bit % 32) + $order) * 4 / 5}]
+    lappend placements [list [lsearch $slots t_q] [expr {$ring_foot + $row * $row_height}] $inst]
+  }
+
+  foreach placement $placements {
+    lassign $placement slot want_y inst
     set want_x [expr {round(($start + $slot * $slot_width) * $units)}]
-    set want_y [bit_y $height_bit]
     set width [[$inst getMaster] getWidth]
     set x -1
-    foreach shift [list 0 $row_height -$row_height] {
+    foreach shift [list 0 $row_height -$row_height [expr {2 * $row_height}] [expr {-2 * $row_height}]] {
       set row [row_at $want_x [expr {$want_y + $shift}]]
       if {$row ne "NULL"} {
         set x [free_x $row $want_x $width [expr {round($column_x1 * $units)}] [expr {round($column_x2 * $units)}]]

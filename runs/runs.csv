@@ -2,3 +2,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 synth_trial,2026-12-25,none,synth,-15,-84890,,,,121709,42434.9,LANES=6; wns by the layout estimate  and tns by ideal clocks; hold not timed in synthesis; area includes 18 SRAMs (24766.9)
 synth_trial_high,2026-12-25,none,synth,-29,-117371,,,,118059,42238.9,LANES=6 at high effort on the same RTL as synth_trial; wns by the layout estimate and tns by ideal clocks
 synth_lanes3,2026-12-25,e4c68b7,synth,0,0,,,,78617,37031.0,LANES=3 (chosen); slack met by the synthesis estimate; area includes 18 SRAMs
+place_1,2026-12-25,17e98f2,place,-992,-5525646,,,,98090,,placed at SS; 92% of the tns from scan_en (354 ps input delay); cells without taps and end caps
+place_1,2026-12-25,17e98f2,grt,-841,-4135456,-500,455119,,126747,42991.1,global route with congestion allowed; skew 368 ps; 16074 hold buffers; area includes 18 SRAMs
+place_2,2026-12-25,17e98f2+,place,-1018,-602874,,,,100141,,scan_en 0 ps and test_mode held at 0; t_q ring; worst path scan_en tree before its repair
+place_2,2026-12-25,17e98f2+,grt,-1030,-2117020,-378,359162,,130149,43226.6,worst setup product_q to t_q word 10 (adder chain); skew 571 ps; 15371 hold buffers; area includes 18 SRAMs
+place_2b,2026-12-25,17e98f2+,grt,-731,-1526480,-401,440870,,122150,42843.4,make test run; fresh synthesis; scan_in 0 ps; no hold repair from scan_en; density 0.60; area includes 18 SRAMs
+place_2c,2026-12-25,17e98f2+,grt,-661,-1604430,-364,349446,,118476,42336.4,as place_2b with density 0.70 (the files as they stand); 10211 hold buffers; area includes 18 SRAMs
