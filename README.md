@@ -8,7 +8,7 @@ three Montgomery lanes, targeted at 1.41 GHz (709 ps) at SS, 0.63 V, 100 C, with
 
 ![placed layout](doc/placed.png)
 
-The picture is the placed design of the run in runs/place_2.rst (macros in two-high stacks along
+The picture is the placed design of runs/place_2.rst (macros in two-high stacks along
 the north edge, the keep-out square west of the field, the south band below).
 
 **The design is not signed off.** It is placed at full size but not routed, and placed timing at
@@ -22,9 +22,10 @@ SS misses the clock. Every open item stands in signoff/pending with its figure.
 | Throughput | at most 190,000 / LANES = 63,333 cycles a loop step | 49,248 (workload, loop length 2); 52,076 (full loop) | testbench FIGURE lines |
 | Synthesized cells | about 90,000 | 78,617 (LANES = 3) | runs/synth_trial.rst |
 | Outline | 1.5:1 at 62% starting utilization | 301.43 x 200.88 um, 62.01% | `make layout_check` |
-| Setup at SS, func | no negative slack | PLACED_WNS | runs/place_2.rst |
+| Setup at SS, func | no negative slack | -774 ps placed, -825 ps at global route | runs/place_3.rst |
 | Hold at FF | no negative slack | not measured: no routed layout | |
-| Global-route overflow | none | GRT_OVERFLOW | runs/place_2.rst |
+| Global-route overflow | none | 429,820 tracks | runs/place_3.rst |
+| Cells after global route | about 110,000 | 127,560 | runs/place_3.rst |
 | SLVT share | at most 32% of cells | 6.8% (synthesis) | `make vt_share` |
 | Slice placement | 95% within 2 um after routing, none out of its column | not measured after routing | `make slice_check` |
 | Static IR drop | 3% per rail | not measured | |
@@ -32,7 +33,8 @@ SS misses the clock. Every open item stands in signoff/pending with its figure.
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off mutants |
 | Sign-off | SIGNOFF PASS at SS and FF | not run: no routed layout | |
 
-The figures come from commit FIGURES_COMMIT.
+The layout figures come from commit 6c80315 (runs/place_3.rst), the others from the runs that the
+source column names on the same commit.
 
 ## Using it
 
