@@ -31,6 +31,7 @@ SS misses the clock. Every open item stands in signoff/pending with its figure.
 | Static IR drop | 3% per rail | not measured | |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off mutants |
+| Equivalence | last netlist of the flow proved equal to the RTL | synthesized netlist proved; clock-tree netlist inconclusive | `make equiv` |
 | Sign-off | SIGNOFF PASS at SS and FF | not run: no routed layout | |
 
 The layout figures come from commit 6c80315 (runs/place_3.rst), the others from the runs that the
