@@ -70,7 +70,13 @@ set_input_delay {*}$axil -min 0 [get_ports test_mode]
 set_max_delay 709 -ignore_clock_latency -from [get_ports rst_n]
 # an asynchronous assertion has no hold relation to clk
 set_false_path -hold -from [get_ports rst_n]
+# rst_n reaches the ready and valid outputs through its reset_sync's clear, which drops them at
+# an assertion that has no relation to any clock edge, and through the test-mode bypass, which the
+# shift mode times at 10 ns; neither has a functional budget to meet
+set_false_path -from [get_ports rst_n] -to [all_outputs]
 # axil_rst_n likewise, bounded to one axil_clk period
 set_max_delay 1418 -ignore_clock_latency -from [get_ports axil_rst_n]
 # an asynchronous assertion has no hold relation to axil_clk
 set_false_path -hold -from [get_ports axil_rst_n]
+# the same holds for the bypass from axil_rst_n to the register interface's outputs
+set_false_path -from [get_ports axil_rst_n] -to [all_outputs]
