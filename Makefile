@@ -4,7 +4,7 @@ SHELL := bash
 .SUFFIXES:
 
 BUILD := build
-THREADS ?= 4
+THREADS ?= 8
 PYTHON ?= python3
 SIGNOFF ?= signoff
 OPENROAD ?= openroad
