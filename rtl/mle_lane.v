@@ -32,10 +32,88 @@ module mle_lane (
     end
   endfunction
 
+  // sklansky prefix: group generate (low half) and propagate (high half) of bits 0..k
+  function [127:0] word_prefix;
+    input [63:0] generate_bits;
+    input [63:0] propagate_bits;
+    integer span;
+    integer k;
+    begin
+      word_prefix = {propagate_bits, generate_bits};
+      for (span = 1; span < 64; span = span * 2)
+        for (k = 0; k < 64; k = k + 1)
+          if ((k & span) != 0) begin
+            word_prefix[k] = word_prefix[k] | (word_prefix[64+k] & word_prefix[(k & ~(span - 1)) - 1]);
+            word_prefix[64+k] = word_prefix[64+k] & word_prefix[64+(k & ~(span - 1)) - 1];
+          end
+    end
+  endfunction
+
+  // adders and compares
+  // verilator lint_off UNUSEDSIGNAL
+  function [63:0] sum64;
+    input [63:0] first;
+    input [63:0] second;
+    input        carry_in;
+    reg   [127:0] groups;
+    begin
+      groups = word_prefix(first & second, first ^ second);
+      sum64 = first ^ second ^ {groups[62:0] | (groups[126:64] & {63{carry_in}}), carry_in};
+    end
+  endfunction
+
+  function carry64;
+    input [63:0] first;
+    input [63:0] second;
+    input        carry_in;
+    reg   [127:0] groups;
+    begin
+      groups = word_prefix(first & second, first ^ second);
+      carry64 = groups[63] | (groups[127] & carry_in);
+    end
+  endfunction
+
+  function [31:0] sum32;
+    input [31:0] first;
+    input [31:0] second;
+    input        carry_in;
+    reg   [127:0] groups;
+    begin
+      groups = word_prefix({32'd0, first & second}, {32'd0, first ^ second});
+      sum32 = first ^ second ^ {groups[30:0] | (groups[94:64] & {31{carry_in}}), carry_in};
+    end
+  endfunction
+
+  function carry32;
+    input [31:0] first;
+    input [31:0] second;
+    input        carry_in;
+    reg   [127:0] groups;
+    begin
+      groups = word_prefix({32'd0, first & second}, {32'd0, first ^ second});
+      carry32 = groups[31] | (groups[95] & carry_in);
+    end
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
+
+  // 3:2 compression; the carry row is shifted up and its top bit dropped
+  function [127:0] compress_words;
+    input [63:0] first;
+    input [63:0] second;
+    input [63:0] third;
+    begin
+      compress_words[63:0] = first ^ second ^ third;
+      compress_words[127:64] = ((first & second) | (first & third) | (second & third)) << 1;
+    end
+  endfunction
+
+  // each 64-bit segment of the wide registers has its own clock gate
+  // verilator lint_off MULTIDRIVEN
   reg  [383:0] a_q;
   reg  [383:0] b_q;
   reg  [415:0] t_q;
   reg  [383:0] r_q;
+  // verilator lint_on MULTIDRIVEN
 
   reg          issue_q;
   reg          reduce_q;
@@ -98,27 +176,63 @@ module mle_lane (
   end
 
   // clock gates
+  // t has a seventh gate for word 12, which also clocks m_half_q and m_q
   wire rotate_a = issue_q & ~reduce_q;
   wire rotate_b = rotate_a & limb_last;
   wire pipe_enable = issue_q | mul1_valid_q | mul2_valid_q | acc_valid_q;
-  wire a_clk;
-  wire b_clk;
+  wire [5:0] a_clk;
+  wire [5:0] b_clk;
+  wire [6:0] t_clk;
+  wire [5:0] r_clk;
+  wire operand_clk;
   wire pipe_clk;
-  wire t_clk;
-  wire r_clk;
+  wire accumulate_clk;
 
-  clock_gate u_gate_a (
+  genvar segment;
+  generate
+    for (segment = 0; segment < 6; segment = segment + 1) begin : g_segment
+      clock_gate u_gate_a (
+        .clk(clk),
+        .enable(load_a | rotate_a),
+        .scan_en(scan_en),
+        .gated_clk(a_clk[segment])
+      );
+
+      clock_gate u_gate_b (
+        .clk(clk),
+        .enable(load_b | rotate_b),
+        .scan_en(scan_en),
+        .gated_clk(b_clk[segment])
+      );
+
+      clock_gate u_gate_t (
+        .clk(clk),
+        .enable(acc_valid_q),
+        .scan_en(scan_en),
+        .gated_clk(t_clk[segment])
+      );
+
+      clock_gate u_gate_r (
+        .clk(clk),
+        .enable(r_load_q),
+        .scan_en(scan_en),
+        .gated_clk(r_clk[segment])
+      );
+    end
+  endgenerate
+
+  clock_gate u_gate_t_top (
     .clk(clk),
-    .enable(load_a | rotate_a),
+    .enable(acc_valid_q),
     .scan_en(scan_en),
-    .gated_clk(a_clk)
+    .gated_clk(t_clk[6])
   );
 
-  clock_gate u_gate_b (
+  clock_gate u_gate_operand (
     .clk(clk),
-    .enable(load_b | rotate_b),
+    .enable(pipe_enable),
     .scan_en(scan_en),
-    .gated_clk(b_clk)
+    .gated_clk(operand_clk)
   );
 
   clock_gate u_gate_pipe (
@@ -128,31 +242,31 @@ module mle_lane (
     .gated_clk(pipe_clk)
   );
 
-  clock_gate u_gate_t (
+  clock_gate u_gate_accumulate (
     .clk(clk),
-    .enable(acc_valid_q),
+    .enable(pipe_enable),
     .scan_en(scan_en),
-    .gated_clk(t_clk)
-  );
-
-  clock_gate u_gate_r (
-    .clk(clk),
-    .enable(r_load_q),
-    .scan_en(scan_en),
-    .gated_clk(r_clk)
+    .gated_clk(accumulate_clk)
   );
 
   // operands rotate by one limb per use, so word 0 feeds the multiplier
-  always @(posedge a_clk) begin
-    a_q <= load_a ? operand : {a_q[31:0], a_q[383:32]};
-  end
+  wire [383:0] a_next = load_a ? operand : {a_q[31:0], a_q[383:32]};
+  wire [383:0] b_next = load_b ? operand : {b_q[31:0], b_q[383:32]};
 
-  always @(posedge b_clk) begin
-    b_q <= load_b ? operand : {b_q[31:0], b_q[383:32]};
-  end
+  generate
+    for (segment = 0; segment < 6; segment = segment + 1) begin : g_operand
+      always @(posedge a_clk[segment]) begin
+        a_q[64*segment +: 64] <= a_next[64*segment +: 64];
+      end
+
+      always @(posedge b_clk[segment]) begin
+        b_q[64*segment +: 64] <= b_next[64*segment +: 64];
+      end
+    end
+  endgenerate
 
   // multiplier operands
-  always @(posedge pipe_clk) begin
+  always @(posedge operand_clk) begin
     mul_x_q <= reduce_q ? prime_limb(limb_q) : a_q[31:0];
     mul_y_q <= reduce_q ? m_q : b_q[31:0];
   end
@@ -210,29 +324,35 @@ module mle_lane (
 
   // accumulator inputs, set up a cycle ahead: word 0 of T as it will stand (zero during
   // the first multiply pass), and word 12, which joins the sum on the last reduce step only
-  always @(posedge pipe_clk) begin
+  always @(posedge accumulate_clk) begin
     head_q <= mul2_clear ? 32'd0 : (acc_valid_q ? t_q[63:32] : t_q[31:0]);
     top_q <= (mul2_reduce & mul2_last_limb) ? t_q[415:384] : 32'd0;
   end
 
-  // accumulate: product + running word + carry
-  wire [63:0] acc_sum = product + {32'd0, head_q} + {top_q, carry_q};
+  // accumulate: product + running word + carry, one level of 3:2 and the carry network
+  wire [127:0] acc_rows = compress_words(product, {32'd0, head_q}, {top_q, carry_q});
+  wire [63:0]  acc_sum = sum64(acc_rows[63:0], acc_rows[127:64], 1'b0);
 
   // running sum: words 0..11 form a delay line read at word 0, multiply results enter at word 11
   // and reduce results at word 10, which gives the one-limb shift of each reduce pass
-  integer word;
+  wire [415:0] t_next = {
+    acc_write_top ? acc_sum[63:32] : t_q[415:384],
+    acc_reduce ? acc_sum[63:32] : acc_sum[31:0],
+    acc_write_low ? acc_sum[31:0] : t_q[383:352],
+    t_q[351:32]
+  };
 
-  always @(posedge t_clk) begin
-    for (word = 0; word < 10; word = word + 1)
-      t_q[32*word +: 32] <= t_q[32*(word+1) +: 32];
-    t_q[351:320] <= acc_write_low ? acc_sum[31:0] : t_q[383:352];
-    t_q[383:352] <= acc_reduce ? acc_sum[63:32] : acc_sum[31:0];
-    if (acc_write_top)
-      t_q[415:384] <= acc_sum[63:32];
-  end
+  generate
+    for (segment = 0; segment < 7; segment = segment + 1) begin : g_sum
+      localparam WIDTH = (segment == 6) ? 32 : 64;
+      always @(posedge t_clk[segment]) begin
+        t_q[64*segment +: WIDTH] <= t_next[64*segment +: WIDTH];
+      end
+    end
+  endgenerate
 
   // the carry is cleared ahead of the first step of each pass
-  always @(posedge pipe_clk) begin
+  always @(posedge accumulate_clk) begin
     carry_q <= (mul2_valid_q & ~mul2_first_limb) ? acc_sum[63:32] : 32'd0;
   end
 
@@ -245,10 +365,15 @@ module mle_lane (
       m_step_q <= {m_step_q[0], acc_valid_q & ~acc_reduce & acc_first_limb};
   end
 
-  always @(posedge t_clk) begin
-    m_half_q <= t_q[383:352] + {t_q[367:352], 16'd0};
+  // m = -(h + 2h) is taken as ~h + ~2h + 2
+  // verilator lint_off UNUSEDSIGNAL
+  wire [127:0] m_rows = compress_words({32'd0, ~m_half_q}, {32'd0, ~m_half_q[30:0], 1'b1}, 64'd2);
+  // verilator lint_on UNUSEDSIGNAL
+
+  always @(posedge t_clk[6]) begin
+    m_half_q <= sum32(t_q[383:352], {t_q[367:352], 16'd0}, 1'b0);
     if (m_step_q[1])
-      m_q <= 32'd0 - (m_half_q + {m_half_q[30:0], 1'b0});
+      m_q <= sum32(m_rows[31:0], m_rows[95:64], 1'b0);
   end
 
   // borrows of t - p, one limb a cycle as the last reduce pass writes word 10
@@ -266,13 +391,14 @@ module mle_lane (
     end
   end
 
-  always @(posedge pipe_clk) begin
+  always @(posedge accumulate_clk) begin
     compare_limb_q <= acc_limb - 4'd1;
   end
 
+  // t < p + borrow exactly when t + ~p + ~borrow has no carry out
   wire compare_borrow = (compare_limb_q == 4'd0) ? 1'b0 : borrow_q[0];
-  wire limb_below = {1'b0, t_q[351:320]} < {1'b0, prime_limb(compare_limb_q)} + {32'd0, compare_borrow};
-  wire top_below = {1'b0, t_q[383:320]} < {1'b0, P[383:320]} + {64'd0, borrow_q[0]};
+  wire limb_below = ~carry32(t_q[351:320], ~prime_limb(compare_limb_q), ~compare_borrow);
+  wire top_below = ~carry64(t_q[383:320], ~P[383:320], ~borrow_q[0]);
 
   always @(posedge clk) begin
     if (compare_q)
@@ -294,14 +420,18 @@ module mle_lane (
       end else begin : g_rest
         assign limb_borrow = borrow_q[11-limb];
       end
-      assign limb_diff = t_q[32*limb +: 32] - P[32*limb +: 32] - {31'd0, limb_borrow};
+      assign limb_diff = sum32(t_q[32*limb +: 32], ~P[32*limb +: 32], ~limb_borrow);
       assign reduced[32*limb +: 32] = less_q[limb] ? t_q[32*limb +: 32] : limb_diff;
     end
   endgenerate
 
-  always @(posedge r_clk) begin
-    r_q <= reduced;
-  end
+  generate
+    for (segment = 0; segment < 6; segment = segment + 1) begin : g_result
+      always @(posedge r_clk[segment]) begin
+        r_q[64*segment +: 64] <= reduced[64*segment +: 64];
+      end
+    end
+  endgenerate
 
   assign result = r_q;
   assign done = done_q;

@@ -31,6 +31,36 @@ module mle_limb_mul (
     end
   endfunction
 
+  // sklansky prefix: group generate (low half) and propagate (high half) of bits 0..k
+  function [127:0] prefix;
+    input [63:0] generate_bits;
+    input [63:0] propagate_bits;
+    integer span;
+    integer k;
+    begin
+      prefix = {propagate_bits, generate_bits};
+      for (span = 1; span < 64; span = span * 2)
+        for (k = 0; k < 64; k = k + 1)
+          if ((k & span) != 0) begin
+            prefix[k] = prefix[k] | (prefix[64+k] & prefix[(k & ~(span - 1)) - 1]);
+            prefix[64+k] = prefix[64+k] & prefix[64+(k & ~(span - 1)) - 1];
+          end
+    end
+  endfunction
+
+  // the carry out of bit 63 is dropped, as in compress
+  // verilator lint_off UNUSEDSIGNAL
+  function [63:0] sum;
+    input [63:0] first;
+    input [63:0] second;
+    reg   [127:0] groups;
+    begin
+      groups = prefix(first & second, first ^ second);
+      sum = first ^ second ^ {groups[62:0], 1'b0};
+    end
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
+
   // bits of the four remaining rows that can be set; the others are always zero
   localparam ROW0_LOW = 0;
   localparam ROW0_HIGH = 62;
@@ -74,9 +104,12 @@ module mle_limb_mul (
     row3_q <= g_level[LEVELS].rows[3][ROW3_HIGH:ROW3_LOW];
   end
 
-  // final sum
+  // final sum: two levels of 3:2, then the carry network
+  wire [127:0] merged = compress({1'b0, row0_q}, {8'd0, row1_q, 7'd0}, {3'd0, row2_q, 22'd0});
+  wire [127:0] final_rows = compress(merged[63:0], merged[127:64], {1'b0, row3_q, 31'd0});
+
   always @(posedge clk) begin
-    product_q <= {1'b0, row0_q} + {8'd0, row1_q, 7'd0} + {3'd0, row2_q, 22'd0} + {1'b0, row3_q, 31'd0};
+    product_q <= sum(final_rows[63:0], final_rows[127:64]);
   end
 
   // dropped row bits
