@@ -109,6 +109,10 @@ set_clock_latency 0 [all_clocks]
 # clock gates from the RTL stay even where an enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*_ASAP7_75t_*"]
 
+# aim at 0.8 of the period, the least that the estimate takes: left at the full period, every
+# path is sized down until it just meets, and the wires of the field then take it over
+set_layout_estimate -figures {aim 0.8}
+
 synthesize -effort high -stages $out/stages
 
 # netlist and constraints
