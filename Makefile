@@ -115,7 +115,7 @@ views: $(VIEWS_DIR)/mle.lef $(VIEWS_DIR)/mle_ss.lib $(VIEWS_DIR)/mle_ff.lib $(FI
 # sign-off and the project's own checks
 SIGNOFF_CONFIG := signoff/mle.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-PROJECT_CHECKS ?= vt_share reset4 layout_check slice_check full_loop
+PROJECT_CHECKS ?= vt_share reset4 layout_check slice_check scan_check full_loop bad_inputs
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci -j $(THREADS)
@@ -152,11 +152,15 @@ full_loop:
 # the RTL from an unknown state through both resets, in four states
 include tools/reset4.mk
 
+# scan shift on the layout netlist, and each of the project's checks on a bad input
+include tests/checks.mk
+-include tools/checks.mk
+
 # continuous integration
 # each step is a target of its own, and test counts them and ends on one summary line; once a
 # layout stage fails, the later ones count as failed without running it again. The layout ends
 # at global route while that overflows, and flow_gate judges the figures it reached
-TEST_STEPS ?= model bench reset4 synth floorplan place cts grt route flow_gate equiv early layout_check
+TEST_STEPS ?= model bench reset4 synth floorplan place cts grt route flow_gate equiv early layout_check scan_check bad_inputs
 LAYOUT_STEPS := floorplan place cts grt route final
 TEST_DIR := $(BUILD)/test
 
