@@ -9,6 +9,8 @@
     "rtl/mle_sequencer.v",
     "rtl/mle_schedule.v",
     "rtl/mle_xbar.v",
+    "rtl/mle_xbar_select.v",
+    "rtl/mle_write_stage.v",
     "rtl/mle_bank.v",
     "rtl/mle_fp2_group.v",
     "rtl/mle_lane.v",

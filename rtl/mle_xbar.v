@@ -74,12 +74,20 @@ module mle_xbar #(
           select_q <= bank_onehot;
         end
 
-        assign data = ({SEGMENT{select_q[0]}} & bank_rdata[0*384 + SEGMENT*s +: SEGMENT])
-                    | ({SEGMENT{select_q[1]}} & bank_rdata[1*384 + SEGMENT*s +: SEGMENT])
-                    | ({SEGMENT{select_q[2]}} & bank_rdata[2*384 + SEGMENT*s +: SEGMENT])
-                    | ({SEGMENT{select_q[3]}} & bank_rdata[3*384 + SEGMENT*s +: SEGMENT])
-                    | ({SEGMENT{select_q[4]}} & bank_rdata[4*384 + SEGMENT*s +: SEGMENT])
-                    | ({SEGMENT{select_q[5]}} & bank_rdata[5*384 + SEGMENT*s +: SEGMENT]);
+        // the mux is an instance of its own so that its cells keep the destination in their
+        // names, and the placer can hold them in the destination's column.
+        mle_xbar_select #(
+          .WIDTH (SEGMENT)
+        ) u_select (
+          .bank_data ({bank_rdata[5*384 + SEGMENT*s +: SEGMENT],
+                       bank_rdata[4*384 + SEGMENT*s +: SEGMENT],
+                       bank_rdata[3*384 + SEGMENT*s +: SEGMENT],
+                       bank_rdata[2*384 + SEGMENT*s +: SEGMENT],
+                       bank_rdata[1*384 + SEGMENT*s +: SEGMENT],
+                       bank_rdata[0*384 + SEGMENT*s +: SEGMENT]}),
+          .select    (select_q),
+          .data      (data)
+        );
 
         clock_gate u_gate (
           .clk       (clk),
@@ -137,7 +145,9 @@ module mle_xbar #(
     for (w = 0; w < 2; w = w + 1) begin : g_write
       for (s = 0; s < SEGMENTS; s = s + 1) begin : g_segment
         (* keep = "true" *) reg [SOURCES-1:0] select_q;
-        wire [SEGMENT-1:0] term [0:SOURCES];
+        wire [SEGMENT-1:0] partial [0:SOURCES-2];
+        wire [SEGMENT-1:0] host;
+        wire [SEGMENT-1:0] one;
 
         always @(posedge clk) begin
           if (!rst_n) begin
@@ -147,30 +157,33 @@ module mle_xbar #(
           end
         end
 
-        if (w == 0) begin : g_host
-          assign term[SOURCES] = {SEGMENT{~|select_q}} & host_data[SEGMENT*s +: SEGMENT];
-        end else begin : g_no_host
-          assign term[SOURCES] = {SEGMENT{1'b0}};
-        end
+        // source chain, lane 0 first
+        // the stages follow the sources from west to east, so each one can be placed beside its
+        // source and only the running OR crosses the field.
+        assign partial[0] = {SEGMENT{1'b0}};
 
         for (k = 0; k < SOURCES - 2; k = k + 1) begin : g_source
-          assign term[k] = {SEGMENT{select_q[k]}} & source[384*k + SEGMENT*s +: SEGMENT];
+          mle_write_stage #(
+            .WIDTH (SEGMENT)
+          ) u_stage (
+            .partial (partial[k]),
+            .select  (select_q[k]),
+            .source  (source[384*k + SEGMENT*s +: SEGMENT]),
+            .data    (partial[k+1])
+          );
         end
 
+        // bank end: input unit and one
         // the zero select only keeps the host element out
-        assign term[SOURCES-2] = {SEGMENT{1'b0}};
-        assign term[SOURCES-1] = {SEGMENT{select_q[SOURCES-1]}} & ONE[SEGMENT*s +: SEGMENT];
-
-        reg [SEGMENT-1:0] data;
-        integer n;
-        always @(*) begin
-          data = term[SOURCES];
-          for (n = 0; n < SOURCES; n = n + 1) begin
-            data = data | term[n];
-          end
+        if (w == 0) begin : g_host
+          assign host = {SEGMENT{~|select_q}} & host_data[SEGMENT*s +: SEGMENT];
+        end else begin : g_no_host
+          assign host = {SEGMENT{1'b0}};
         end
 
-        assign write_data[384*w + SEGMENT*s +: SEGMENT] = data;
+        assign one = {SEGMENT{select_q[SOURCES-1]}} & ONE[SEGMENT*s +: SEGMENT];
+
+        assign write_data[384*w + SEGMENT*s +: SEGMENT] = partial[SOURCES-2] | host | one;
       end
     end
   endgenerate
