@@ -9,3 +9,6 @@ place_2,2026-12-25,17e98f2+,grt,-1030,-2117020,-378,359162,,130149,43226.6,worst
 place_2b,2026-12-25,17e98f2+,grt,-731,-1526480,-401,440870,,122150,42843.4,make test run; fresh synthesis; scan_in 0 ps; no hold repair from scan_en; density 0.60; area includes 18 SRAMs
 place_2c,2026-12-25,17e98f2+,grt,-661,-1604430,-364,349446,,118476,42336.4,as place_2b with density 0.70 (the files as they stand); 10211 hold buffers; area includes 18 SRAMs
 place_3,2026-12-25,6c80315,grt,-825,-1465800,-397,429820,,127560,,clean checkout at CI settings (4 threads); placed wns -774; skew 737 ps; 14237 hold buffers
+synth_2,2026-12-26,2e941e5,synth,3,,,,,80766,37365.8,prefix adders and clock gates per 64-bit segment; spare by the synthesis estimate at the full period
+synth_2,2026-12-26,24ba069,synth,142,,,,,84009,37657.3,aim at 0.8 of the period; spare by the synthesis estimate
+synth_2,2026-12-26,293c931,synth,141,,,,,89948,37842.6,crossbar selects and write-back stages as kept modules; spare by the synthesis estimate
