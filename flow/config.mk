@@ -20,8 +20,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # cells
 # the platform bars every xp cell; DFFHQx4 has no scan twin and negative-edge flops are not used.
 # The HB delay cells stay barred here, since setup repair takes them for buffers, and
-# cts_post.tcl frees them for hold repair alone (the SRAM inputs need 50 ps of hold). Clock
-# gates are free to be sized: the wrapper's ICGx1 (RVT) heads every gated branch of the tree
+# cts_post.tcl and grt_post.tcl free them for hold repair alone (the SRAM inputs need 50 ps of
+# hold). Clock gates are free to be sized: the wrapper's ICGx1 (RVT) heads every gated branch of
+# the tree
 export override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL*
 export HOLD_CELLS = HB*_ASAP7*
 
@@ -38,11 +39,14 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_open.tcl
 
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/slice_place.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-# cells fill under half of the free rows, so a target near that spreads the field's logic over
-# the channels and the band evenly; a higher one keeps each unit together. At 0.60 the band and
-# channel cuts took more wires than the field gave up
-export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
+# cells fill under half of the free rows, but the field's wires, not its cells, set the
+# congestion: each step of spreading (0.80, 0.70, 0.62) lengthened the read buses and the units'
+# own nets and raised the overflow of a global route on the placement (about 90k, 125k, 250k)
+export PLACE_DENSITY = 0.80
+# timing weights pulled the read buses and the units' logic apart and nearly doubled that
+# overflow; the setup misses that remain come from the detours of the routes, not from logic
+export GPL_TIMING_DRIVEN = 0
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
@@ -61,7 +65,9 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_demand.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+# the stock repair at this stage is replaced by grt_post.tcl, which buffers nothing
+export SKIP_INCREMENTAL_REPAIR = 1
 # the router keeps going and writes its database when tracks run short, so that every run reaches
 # the overflow, slack and cell figures; detailed routing waits for an overflow of zero
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose

@@ -52,7 +52,7 @@ proc driver_location {net} {
   return {}
 }
 
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx8_ASAP7_75t_L]
 dict for {inst net} $sram_clock {
   set pin [$inst findITerm clk]
   set pin_box [$pin getBBox]
@@ -88,6 +88,22 @@ dict for {inst net} $sram_clock {
   }
   if {$best eq {}} {
     utl::error FLW 940 "no leaf of the clock tree for [$inst getName]"
+  }
+
+  # the macro takes its clock two buffers above that leaf, so that it leads the registers at its
+  # pins by about 35 ps at the fast corner; that covers most of the 50 ps of hold that its inputs
+  # ask, and its setup from those registers keeps over 150 ps (four levels left under 50)
+  for {set level 0} {$level < 2} {incr level} {
+    set upper {}
+    foreach iterm [$best getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set upper [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$upper eq {} || $upper eq "NULL"} {
+      break
+    }
+    set best $upper
   }
 
   set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buf_[$inst getId]"]

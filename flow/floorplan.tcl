@@ -109,13 +109,17 @@ set field_east [dict get $stack_x E1]
 
 # bank registers
 # each macro's own registers (address, write data, read data) stay in the channel its pins
-# face, beside the macro; the macros of E1 face the field, and theirs take a channel's width
-# at the field's east edge
+# face, beside the macro; the macros of E1 face the field, and theirs take a 6 um strip at the
+# field's east edge, which leaves the rest of those rows to the last slice column
+set field_strip 6.0
 set channel_region [dict create]
 dict for {inst side} $pin_side {
   set box [$inst getBBox]
   set scope [regsub {[./][^./]+[./][^./]+$} [$inst getName] {}]
-  if {$side eq "west"} {
+  if {$side eq "west" && abs([$box xMin] - [dbu $field_east]) < [dbu 1.0]} {
+    set x2 [$box xMin]
+    set x1 [expr {$x2 - [dbu $field_strip]}]
+  } elseif {$side eq "west"} {
     set x2 [$box xMin]
     set x1 [expr {$x2 - [dbu $channel]}]
   } else {

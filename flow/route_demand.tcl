@@ -39,6 +39,24 @@ foreach span $spans {
     [expr {double([lindex $span 0]) / $units}] [expr {double([lindex $span 1]) / $units}]]]
 }
 lappend cuts [list [expr {([lindex $guard 0] + [lindex $guard 2]) / 2}] "field beside the keep-out"]
+
+# each cut moves to the nearest gcell edge: guides are whole gcells, so a cut inside a gcell
+# counts every local net of that gcell column as a crossing (more than twice the real count
+# at the keep-out)
+set gcell_grid [$block getGCellGrid]
+if {$gcell_grid ne "NULL"} {
+  set edges [$gcell_grid getGridX]
+  set cuts [lmap cut $cuts {
+    lassign $cut x name
+    set nearest [lindex $edges 0]
+    foreach edge $edges {
+      if {abs($edge - $x) < abs($nearest - $x)} {
+        set nearest $edge
+      }
+    }
+    list $nearest $name
+  }]
+}
 set cuts [lsort -integer -index 0 $cuts]
 
 # free tracks on a horizontal layer at x between y1 and y2: less supply wires and blockages
