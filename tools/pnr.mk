@@ -25,9 +25,9 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PNR_RUN = $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit
 
 PNR_HOOKS_FLOORPLAN = $(addprefix $(PNR_FLOW)/,config.mk outline.tcl floorplan.tcl scan_swap.tcl pdn.tcl pdn_open.tcl)
-PNR_HOOKS_PLACE = $(addprefix $(PNR_FLOW)/,slice_place.tcl scan_stitch.tcl)
+PNR_HOOKS_PLACE = $(addprefix $(PNR_FLOW)/,slice_place.tcl place_post.tcl scan_stitch.tcl)
 PNR_HOOKS_CTS = $(addprefix $(PNR_FLOW)/,cts_pre.tcl cts_post.tcl)
-PNR_HOOKS_GRT = $(addprefix $(PNR_FLOW)/,global_route.tcl route_demand.tcl)
+PNR_HOOKS_GRT = $(addprefix $(PNR_FLOW)/,global_route.tcl grt_post.tcl route_demand.tcl)
 
 .PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-finish pnr-check pnr-slice-check pnr-picture pnr-clean
 
