@@ -36,6 +36,7 @@
       "tests/cases/coef2.hex",
       "tests/cases/points.hex",
       "tests/cases/points_bad.hex",
+      "tests/cases/points_edge.hex",
       "tests/cases/expected_L1.hex",
       "tests/cases/expected_L2.hex",
       "tests/cases/expected_L3.hex",

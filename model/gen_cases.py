@@ -23,6 +23,27 @@ BAD_ELEMENTS = (
     (2, 3, 3, (1 << 384) - 1, "2^384 - 1"),
 )
 
+# The line 0 products of the second set with the edge points leave the lane's final compare to the lower limbs.
+# Their t is p + 2^(32k) in slots 0 and 1 and p - 2^(32k) in slots 2 and 3, with k = (4 * slot + column) mod 10
+# for entry column of EDGE_PRODUCTS, so every lane meets both sides. The c1 part of each ell is twice its c0
+# part, which doubles the offset.
+EDGE_SIGNS = (1, 1, -1, -1)
+EDGE_RATIO = 2
+
+# coefficient index of the c0 part, and the point element it meets (0 P1.x, 1 P1.y, 2 P2.x, 3 P2.y)
+EDGE_PRODUCTS = ((0, 1), (2, 0), (6, 3), (8, 2))
+
+# Line 0 ell_2 of the two points multiply each other in every slot. A product left unreduced just above p is
+# still right modulo p, and the next add or subtract normally takes the extra p away, so these are set to make
+# a missed reduction show. ell_2.c0 * ell_2'.c0 gives t0 = p + ELL2_OFFSET, and ell_2.c0 + ell_2.c1 = 1 makes the
+# Karatsuba product t2 = (ell_2.c0 + ell_2.c1) * (ell_2'.c0 + ell_2'.c1) equal ELL2_SUM_PRODUCT. That is below
+# ELL2_OFFSET, so t2 - t0 wraps past zero if t0 keeps its p.
+ELL2_OFFSET = 1 << 319
+ELL2_SUM_PRODUCT = 1 << 256
+
+# coefficient index of ell_2.c0 for points 1 and 2
+ELL2 = (4, 10)
+
 
 def message(index):
     return b"mle test message %d" % index
@@ -44,6 +65,62 @@ def key_packet(secret, lines_generator):
     return miller.coefficient_packet(g2.g2_prepare(g2.public_key(secret)), lines_generator)
 
 
+def lane_sum(a, b):
+    # the lane's t before its final subtraction, from the definition rather than the model's routine
+    m = (-a * b * pow(field.P, -1, field.R)) % field.R
+    return (a * b + m * field.P) // field.R
+
+
+def edge_side(t):
+    top = field.P >> 320
+    if t >> 320 != top:
+        return None
+    return "above" if t >= field.P else "below"
+
+
+def edge_offset(slot, column):
+    return EDGE_SIGNS[slot] << (32 * ((4 * slot + column) % 10))
+
+
+def edge_set(packet):
+    """The second set with its line 0 c1 parts changed, and the sixteen elements of the edge points packet."""
+    packet = list(packet)
+    elements = [0] * (stream.SLOTS * stream.POINT_ELEMENTS)
+    for column, (index, element) in enumerate(EDGE_PRODUCTS):
+        first = packet[index]
+        packet[index + 1] = EDGE_RATIO * first % field.P
+        for slot in range(stream.SLOTS):
+            offset = edge_offset(slot, column)
+            elements[stream.POINT_ELEMENTS * slot + element] = offset * field.R * pow(first, -1, field.P) % field.P
+
+    first, second = ELL2
+    packet[second] = ELL2_OFFSET * field.R * pow(packet[first], -1, field.P) % field.P
+    packet[first + 1] = (1 - packet[first]) % field.P
+    packet[second + 1] = (ELL2_SUM_PRODUCT * field.R - packet[second]) % field.P
+    return packet, elements
+
+
+def ell2_products(packet):
+    first, second = ELL2
+    t0 = lane_sum(packet[first], packet[second])
+    t2 = lane_sum((packet[first] + packet[first + 1]) % field.P, (packet[second] + packet[second + 1]) % field.P)
+    return t0, t2
+
+
+def edge_products(packet, elements):
+    """Lane sums of the line 0 products, as (slot, coefficient index, side) with side None off the edge."""
+    products = []
+    for slot in range(stream.SLOTS):
+        for first, element in EDGE_PRODUCTS:
+            b = elements[stream.POINT_ELEMENTS * slot + element]
+            for index in (first, first + 1):
+                t = lane_sum(packet[index], b)
+                if field.mont_mul(packet[index], b) != t % field.P:
+                    raise ValueError("lane sum of slot %d element %d disagrees with the model" % (slot, index))
+                products.append((slot, index, edge_side(t)))
+    return products
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the bench's data files")
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -56,9 +133,34 @@ def main():
 
     lines_generator = g2.g2_prepare(g2.g2_neg(g2.G2_GENERATOR))
     packet = key_packet(SECRET_KEY, lines_generator)
-    packet2 = key_packet(SECOND_KEY, lines_generator)
+    packet2, edge_elements = edge_set(key_packet(SECOND_KEY, lines_generator))
     write("coef.hex", stream.elements_to_beats(packet))
-    write("coef2.hex", stream.elements_to_beats(packet2))
+    write("coef2.hex", stream.elements_to_beats(packet2),
+          ["second key, with the c1 parts of line 0 ell_0 and ell_1 (elements %s) set to %d times the c0 parts" %
+           (", ".join(str(index + 1) for index, _ in EDGE_PRODUCTS), EDGE_RATIO),
+           "and line 0 ell_2 (elements %d, %d, %d, %d) set for t0 = p + 2^%d and t2 = 2^%d" %
+           (ELL2[0], ELL2[0] + 1, ELL2[1], ELL2[1] + 1, ELL2_OFFSET.bit_length() - 1,
+            ELL2_SUM_PRODUCT.bit_length() - 1)])
+
+    # edge check
+    products = edge_products(packet2, edge_elements)
+    wanted = ["above" if EDGE_SIGNS[slot] > 0 else "below" for slot, _, _ in products]
+    hits = [side for (_, _, side), want in zip(products, wanted) if side == want]
+    print("line 0 products at the final compare: %d of %d (%d above p, %d below)" %
+          (len(hits), len(products), hits.count("above"), hits.count("below")))
+    missed = ["slot %d element %d" % (slot, index)
+              for (slot, index, side), want in zip(products, wanted) if side != want]
+    t0, t2 = ell2_products(packet2)
+    print("line 0 ell_2 products: t0 = p + 0x%x, t2 = 0x%x" % (t0 - field.P, t2))
+    if edge_side(t0) != "above":
+        missed.append("ell_2 t0")
+    if not t2 < t0 - field.P:
+        missed.append("ell_2 t2")
+    if missed:
+        sys.exit("gen_cases: products off the edge: %s" % ", ".join(missed))
+    write("points_edge.hex", stream.elements_to_beats(edge_elements),
+          ["points for coef2.hex: every line 0 product with ell_0 or ell_1 leaves t with the top 64 bits of p, "
+           "above p in slots 0 and 1 and below it in slots 2 and 3"])
 
     signatures = [signature_points(i) for i in range(stream.SLOTS * BATCHES)]
     batches = [signatures[stream.SLOTS * b:stream.SLOTS * (b + 1)] for b in range(BATCHES)]
@@ -89,8 +191,10 @@ def main():
     for length in LOOP_LENGTHS:
         write("expected_L%d.hex" % length, stream.elements_to_beats(results[length]))
 
-    second = [value for result in miller.batch_results(packet2, batches[0], 1) for value in result]
-    write("expected_L1_coef2.hex", stream.elements_to_beats(second))
+    edge_points = stream.packet_points(edge_elements)
+    second = [value for result in miller.batch_results(packet2, edge_points, 1) for value in result]
+    write("expected_L1_coef2.hex", stream.elements_to_beats(second),
+          ["points_edge.hex with coef2.hex, loop length 1"])
 
 
 if __name__ == "__main__":

@@ -4,6 +4,7 @@ module mle_tb;
   localparam int POINTS_BEATS = 48;
   localparam int RESULT_BEATS = 144;
   localparam int BATCHES = 8;
+  localparam int EDGE_BATCH = BATCHES;
   localparam int BAD_PACKETS = 3;
   localparam int MAX_JOBS = 4096;
 
@@ -235,6 +236,7 @@ module mle_tb;
   logic [127:0] coef_set2 [COEF_BEATS];
   logic [127:0] points_good [BATCHES * POINTS_BEATS];
   logic [127:0] points_bad [BAD_PACKETS * POINTS_BEATS];
+  logic [127:0] points_edge [POINTS_BEATS];
   logic [127:0] expected_l1 [BATCHES * RESULT_BEATS];
   logic [127:0] expected_l2 [BATCHES * RESULT_BEATS];
   logic [127:0] expected_l3 [BATCHES * RESULT_BEATS];
@@ -262,12 +264,13 @@ module mle_tb;
   endfunction
 
   task automatic load_vectors();
-    string names [9] = '{"coef.hex", "coef2.hex", "points.hex", "points_bad.hex", "expected_L1.hex",
-                         "expected_L2.hex", "expected_L3.hex", "expected_L63.hex", "expected_L1_coef2.hex"};
-    int sizes [9] = '{COEF_BEATS, COEF_BEATS, BATCHES * POINTS_BEATS, BAD_PACKETS * POINTS_BEATS,
-                      BATCHES * RESULT_BEATS, BATCHES * RESULT_BEATS, BATCHES * RESULT_BEATS, BATCHES * RESULT_BEATS,
-                      RESULT_BEATS};
-    for (int i = 0; i < 9; i++) begin
+    string names [10] = '{"coef.hex", "coef2.hex", "points.hex", "points_bad.hex", "points_edge.hex",
+                          "expected_L1.hex", "expected_L2.hex", "expected_L3.hex", "expected_L63.hex",
+                          "expected_L1_coef2.hex"};
+    int sizes [10] = '{COEF_BEATS, COEF_BEATS, BATCHES * POINTS_BEATS, BAD_PACKETS * POINTS_BEATS, POINTS_BEATS,
+                       BATCHES * RESULT_BEATS, BATCHES * RESULT_BEATS, BATCHES * RESULT_BEATS, BATCHES * RESULT_BEATS,
+                       RESULT_BEATS};
+    for (int i = 0; i < 10; i++) begin
       int found;
       found = beats_in({"tests/cases/", names[i]});
       if (found != sizes[i])
@@ -277,6 +280,7 @@ module mle_tb;
     $readmemh("tests/cases/coef2.hex", coef_set2);
     $readmemh("tests/cases/points.hex", points_good);
     $readmemh("tests/cases/points_bad.hex", points_bad);
+    $readmemh("tests/cases/points_edge.hex", points_edge);
     $readmemh("tests/cases/expected_L1.hex", expected_l1);
     $readmemh("tests/cases/expected_L2.hex", expected_l2);
     $readmemh("tests/cases/expected_L3.hex", expected_l3);
@@ -395,7 +399,7 @@ module mle_tb;
     end
   endfunction
 
-  // a points packet; batch names the row of points.hex whose results it should give, or -1
+  // a points packet; batch names the row of points.hex whose results it should give, EDGE_BATCH, or -1
   function automatic void queue_points(input logic [127:0] beats[$], input int batch, input int loop_len,
                                        input string label);
     packet_t packet;
@@ -427,7 +431,10 @@ module mle_tb;
   function automatic void points_of(input int batch, output logic [127:0] beats[$]);
     beats.delete();
     for (int i = 0; i < points_length; i++)
-      beats.push_back(points_good[batch * POINTS_BEATS + i]);
+      if (batch == EDGE_BATCH)
+        beats.push_back(points_edge[i]);
+      else
+        beats.push_back(points_good[batch * POINTS_BEATS + i]);
   endfunction
 
   function automatic void bad_points_of(input int packet, output logic [127:0] beats[$]);
@@ -449,7 +456,7 @@ module mle_tb;
   function automatic void queue_batch(input int batch, input int loop_len);
     logic [127:0] beats[$];
     points_of(batch, beats);
-    queue_points(beats, batch, loop_len, $sformatf("batch %0d", batch));
+    queue_points(beats, batch, loop_len, batch == EDGE_BATCH ? "edge points" : $sformatf("batch %0d", batch));
   endfunction
 
   function automatic void queue_short_points(input int length, input string label);
@@ -490,8 +497,9 @@ module mle_tb;
     job_last_cycle[jobs] = -1;
     job_computed[jobs] = packet.well_formed && coef_valid_model;
     if (job_computed[jobs]) begin
-      if (packet.batch < 0 || (coef_set_model == 2 && (packet.batch != 0 || packet.loop_len != 1))
-          || !(packet.loop_len inside {1, 2, 3, FULL_LOOP}))
+      // the second set has results only for the edge points, and those only with the second set
+      if (packet.batch < 0 || (coef_set_model == 2) != (packet.batch == EDGE_BATCH)
+          || (coef_set_model == 2 && packet.loop_len != 1) || !(packet.loop_len inside {1, 2, 3, FULL_LOOP}))
         fail($sformatf("bench: no expected result for %s", packet.label));
       for (int i = 0; i < RESULT_BEATS; i++) begin
         expect_t entry;
@@ -1447,7 +1455,7 @@ module mle_tb;
 
     load_coefficients(2);
     check_register(REG_STATUS, status_model(0, 0), OKAY, "reload, second set loaded");
-    queue_batch(0, 1);
+    queue_batch(EDGE_BATCH, 1);
     wait_results(batch_cycles(1), "reload, second set");
     check_counters("reload, second set");
 
@@ -2082,7 +2090,7 @@ module mle_tb;
 
     note("a result cut off part way through, then coefficients offered in the first cycle after the reset");
     load_coefficients(2);
-    queue_batch(0, 1);
+    queue_batch(EDGE_BATCH, 1);
     wait_sink_beats(50, batch_cycles(1), "result before a core reset");
     pulse_resets(1, 0, $urandom_range(3), CORE_RESET_CYCLES, 0);
 
