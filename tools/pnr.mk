@@ -24,6 +24,11 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 PNR_RUN = $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit
 
+# detailed routing stops after PNR_ROUTE_SECONDS with the violations it has left, so that a
+# congested layout still reaches fill, the final database and the GDS
+PNR_ROUTE_SECONDS ?= 2400
+PNR_MAKE += DETAILED_ROUTE_ARGS="-droute_time_limit $(PNR_ROUTE_SECONDS) -drc_report_iter_step 5 -verbose 1"
+
 PNR_HOOKS_FLOORPLAN = $(addprefix $(PNR_FLOW)/,config.mk outline.tcl floorplan.tcl scan_swap.tcl pdn.tcl pdn_open.tcl)
 PNR_HOOKS_PLACE = $(addprefix $(PNR_FLOW)/,slice_place.tcl place_post.tcl scan_stitch.tcl)
 PNR_HOOKS_CTS = $(addprefix $(PNR_FLOW)/,cts_pre.tcl cts_post.tcl)
@@ -64,8 +69,12 @@ $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(PNR_HOOKS_GRT)
 $(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb
 	$(PNR_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# the final report's extraction refuses a layout with shorts (RCX-0577) after the final database,
+# DEF and netlist are written; the GDS is then merged all the same and the stage still fails
 $(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_route.odb
-	$(PNR_MAKE) do-finish
+	status=0; $(PNR_MAKE) do-finish || status=$$?; \
+	  if [ -f $(PNR_RESULTS)/6_final.def ]; then $(PNR_MAKE) do-gds || status=1; fi; \
+	  exit $$status
 
 # checks of the layout; the floorplan check reads the placed design, the slice check the routed one
 pnr-check: $(PNR_RESULTS)/3_place.odb
