@@ -71,14 +71,10 @@ place: pnr-place
 cts: pnr-cts
 grt: pnr-grt
 
-# detailed routing waits for a global route without overflow
-route: pnr-grt
-	@overflow=$$($(PYTHON) scripts/flow_gate.py $(PNR_LOGS) --overflow); \
-	if [ "$$overflow" -gt 0 ]; then \
-	  echo "route: detailed routing skipped, global route overflow $$overflow"; \
-	else \
-	  $(MAKE) --no-print-directory pnr-route; \
-	fi
+# detailed routing runs whatever the global route's overflow, within the router's time limit, so
+# that every run reaches a routed layout and its violation count; flow_gate holds that count to
+# signoff/pending
+route: pnr-route
 
 final: pnr-finish
 layout_check: pnr-check
@@ -124,7 +120,10 @@ bench:
 early: $(SYNTH_NETLIST) $(FLOW_PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(or $(FLOW_PLACED_DEF),$(SYNTH_NETLIST)) --out $(BUILD)/signoff/early -j $(THREADS)
 
-signoff: views
+# the layout is built to its GDS first; a final stage that fails on a listed miss still leaves the
+# DEF and GDS that the sign-off reads, and the sign-off judges them
+signoff:
+	-$(MAKE) --no-print-directory final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/mle -j $(THREADS)
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS)
 
@@ -158,9 +157,9 @@ include tests/checks.mk
 
 # continuous integration
 # each step is a target of its own, and test counts them and ends on one summary line; once a
-# layout stage fails, the later ones count as failed without running it again. The layout ends
-# at global route while that overflows, and flow_gate judges the figures it reached
-TEST_STEPS ?= model bench reset4 synth floorplan place cts grt route flow_gate equiv early layout_check scan_check bad_inputs
+# layout stage fails, the later ones count as failed without running it again. The flow runs to
+# the final layout, and flow_gate judges the figures it reached
+TEST_STEPS ?= model bench reset4 synth floorplan place cts grt route final flow_gate equiv early layout_check slice_check scan_check bad_inputs
 LAYOUT_STEPS := floorplan place cts grt route final
 TEST_DIR := $(BUILD)/test
 

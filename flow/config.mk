@@ -69,5 +69,6 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 # the stock repair at this stage is replaced by grt_post.tcl, which buffers nothing
 export SKIP_INCREMENTAL_REPAIR = 1
 # the router keeps going and writes its database when tracks run short, so that every run reaches
-# the overflow, slack and cell figures; detailed routing waits for an overflow of zero
+# the overflow, slack and cell figures; detailed routing runs on its guides all the same, within
+# the time limit that tools/pnr.mk gives it, and leaves what it cannot mend as violations
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
