@@ -167,7 +167,7 @@ bad_slice:
 bad_inputs: bad_scan bad_vt_share bad_flow_gate bad_reset4 bad_full_loop bad_floorplan bad_slice
 
 # feed points of the IR-drop analysis on the M9 straps of the final layout
-POWER_SOURCES_DEF ?= $(PNR_RESULTS)/6_final.odb.def
+POWER_SOURCES_DEF ?= $(PNR_RESULTS)/6_final.def
 POWER_SOURCES_PITCH ?= 43.2
 POWER_SOURCES ?= signoff/power_sources.toml
 
