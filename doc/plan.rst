@@ -801,33 +801,40 @@ lanes.
 Outline
 ~~~~~~~
 
-A, the synthesized area of standard cells and SRAMs, is 37,031 um2 at the first synthesis (12,264
-um2 of standard cells and 24,767 um2 of SRAM). At 62% starting utilization the core area is
-A / 0.62, and at 1.5:1 the height is the square root of area / 1.5.
+A, the synthesized area of standard cells and SRAMs, sets the outline. At 62% starting utilization
+the core area is A / 0.62, and at 1.5:1 the height is the square root of area / 1.5, rounded to
+whole rows (0.27 um) and sites (0.054 um). The flow takes A from the cells' LEF outlines, in which
+each SRAM is 16.72 x 84 um (1,404.5 um2) against the 1,375.9 um2 of its Liberty, so its A is 514 um2
+above the synthesis report's.
+
+The RTL is frozen at commit 293c931 (``runs/synth_2.rst``), and the outline below is fixed with it.
+The signoff configuration holds the die area to it as a goal (``die_area_um2``).
 
 ============================  ====================  ===============================
-Quantity                      First synthesis       Frozen (RTL freeze)
+Quantity                      First synthesis       Frozen (RTL freeze, 293c931)
 ============================  ====================  ===============================
-Synthesized area              37,031 um2            to be measured
-Core area                     59,727 um2            to be entered
-Width x height                299.3 x 199.5 um      to be entered
-South band                    31.5 um               to be entered
-Compute field width           73.8 um               to be entered
-Strip between halo and E1     15.5 um               to be entered
+Synthesized area (Liberty)    37,031 um2            37,842.6 um2
+Synthesized area (LEF)        37,548 um2            38,356.3 um2
+Core area                     60,561 um2            61,865 um2
+Width x height                301.43 x 200.88 um    304.67 x 203.04 um (5,642 sites, 752 rows)
+Die area                      60,551 um2            61,859.8 um2
+South band                    32.9 um               35.0 um
+Compute field width           76.0 um               79.2 um
+Strip between halo and E1     16.9 um               19.1 um
 ============================  ====================  ===============================
 
 The west block is 2 x 16.72 + 2 x 15 = 63.44 um wide and clears the halo for W >= 256.3 um. The east
 block, seven stacks and three channels, is 162.04 um wide. With a 15 um strip between the halo and
-E1 it needs W - 162.04 >= W/3 + 37, or W >= 298.6 um, which the first-synthesis outline meets by
-0.7 um. The strip may shrink to the 14 um that taps need, down to W = 297.1 um, a synthesized area
-of about 36,470 um2 or 1.5% below the first synthesis. A smaller frozen synthesis needs another
-floorplan. The field is W - 225.48 um wide.
+E1 it needs W - 162.04 >= W/3 + 37, or W >= 298.6 um, which the frozen outline meets by 6.1 um.
+The field is W - 225.48 um wide.
 
 Placeable area outside macros, keep-out, halo and sliver is about 31,900 um2, and the synthesized
 cells average about 38% over it. The field is about 12,200 um2 after the keep-out, its halo and the
 sliver. By the trial synthesis the lanes, add/subtract units and crossbar take about 9,000 um2 of
 cells, 74% of the field, so the placer spreads part of their unscripted logic beyond it. These
-densities are estimates.
+densities are estimates. The frozen netlist puts about 9,700 um2 of lanes, add/subtract units and
+crossbar into a field of about 13,500 um2 (72%), and the global route of the first full layout overflows
+inside the field (``runs/route_1.rst``).
 
 Channels
 ~~~~~~~~

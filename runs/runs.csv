@@ -12,3 +12,4 @@ place_3,2026-12-25,6c80315,grt,-825,-1465800,-397,429820,,127560,,clean checkout
 synth_2,2026-12-26,2e941e5,synth,3,,,,,80766,37365.8,prefix adders and clock gates per 64-bit segment; spare by the synthesis estimate at the full period
 synth_2,2026-12-26,24ba069,synth,142,,,,,84009,37657.3,aim at 0.8 of the period; spare by the synthesis estimate
 synth_2,2026-12-26,293c931,synth,141,,,,,89948,37842.6,crossbar selects and write-back stages as kept modules; spare by the synthesis estimate
+rtl_freeze,2026-12-26,293c931,synth,141,,,,,89948,37842.6,RTL frozen; outline 304.67 x 203.04 um (61859.8 um2) from the LEF area 38356.3 um2

@@ -34,3 +34,13 @@ source registers into the selects, which costs about 4,000 inverters. The new ne
 equal to the previous RTL.
 
 The netlist of 293c931 has 89,948 cells against the target of about 90,000, with 21,358 registers.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 293c931: no later commit has changed ``rtl/`` (the testbench, model
+vectors and layout scripts have changed since). Its synthesized area, 37,842.6 um2 by the library
+and 38,356.3 um2 by the cells' LEF outlines, fixes the outline at 304.67 x 203.04 um (61,859.8 um2),
+which the sign-off configuration holds as a goal on ``die_area_um2`` (doc/plan.rst, Outline). A
+later RTL change needs a reason from a report, a review or a failing test, named in its commit
+message.
