@@ -67,6 +67,25 @@ if {[llength $lanes] == 0 || [llength $adders] == 0} {
   utl::error FLW 920 "found [llength $lanes] lanes and [llength $adders] add/subtract units"
 }
 
+# start, go and operation registers of the sequencer, each with the unit it drives
+set controls [dict create]
+set control_pattern {^u_sequencer[./](lane_start_q|adder_go_q|adder_op_q)(?:_reg)?\[(\d+)\]}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] ||
+      ![regexp $control_pattern [string map {\\ {}} [$inst getName]] -> vector bit]} {
+    continue
+  }
+  switch $vector {
+    lane_start_q {set unit [lindex $lanes $bit]}
+    adder_go_q {set unit [lindex $adders $bit]}
+    adder_op_q {set unit [lindex $adders [expr {$bit / 2}]]}
+  }
+  if {$unit eq ""} {
+    utl::error FLW 924 "[$inst getName] names no unit"
+  }
+  dict lappend controls $unit $inst
+}
+
 # crossbar registers, each in its destination's column
 # destinations 0 to LANES-1 feed the lanes in order; the next four feed the adders' A and B
 # ports, adder 0 A, adder 0 B, adder 1 A, adder 1 B; bit 64s+j sits in segment s
@@ -289,6 +308,16 @@ foreach unit $columns {
     set order [expr {[lsearch {head_q carry_q top_q product_q} $vector] + $bit / 32}]
     set row [expr {(5 * ($bit % 32) + $order) * 4 / 5}]
     lappend placements [list [lsearch $slots t_q] [expr {$ring_foot + $row * $row_height}] $inst]
+  }
+
+  # the sequencer's registers for this unit sit at the column's middle height, beside a_q of a
+  # lane or stage 1 of an adder, so that their fan-out stays in the column and a single wire
+  # from the sequencer crosses the band
+  if {[dict exists $controls $unit]} {
+    set control_slot [lsearch -glob $slots [expr {$kind eq "lane" ? "a_q" : "s1_*"}]]
+    foreach inst [dict get $controls $unit] {
+      lappend placements [list $control_slot [bit_y [expr {$bits / 2}]] $inst]
+    }
   }
 
   foreach placement $placements {
