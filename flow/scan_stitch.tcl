@@ -67,6 +67,7 @@ for {set band 0} {$band < 15} {incr band} {
 
 set test_mode [[$block findBTerm test_mode] getNet]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set port_master [$db findMaster BUFx2_ASAP7_75t_L]
 
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
@@ -104,11 +105,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
       odb::dbNet_destroy $old
     }
   }
+  # the port is driven through a buffer of its own, as every other output is
   set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $test_mode
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm Y] connect $gated
+  set buffer [odb::dbInst_create $block $port_master scan_out_buf_$chain]
+  [$buffer findITerm A] connect $gated
   set out [odb::dbNet_create $block scan_out_net_$chain]
-  [$gate findITerm Y] connect $out
+  [$buffer findITerm Y] connect $out
   $port connect $out
   # the gate stands west of the pin, or west of the stack that the pin lies over
   set pin_box [[lindex [$port getBPins] 0] getBBox]
@@ -123,6 +129,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   $gate setLocation $gate_x [$pin_box yMin]
   $gate setPlacementStatus PLACED
+  $buffer setLocation [expr {$gate_x - [[$buffer getMaster] getWidth]}] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
 
   set length [llength [lindex $chains $chain]]
   set first [[lindex [lindex $chains $chain] 0 2] getName]
