@@ -45,3 +45,10 @@ set_input_delay {*}$axil -max 3000 $axil_inputs
 set_input_delay {*}$axil -min 0 $axil_inputs
 set_output_delay {*}$axil -max 3000 $axil_outputs
 set_output_delay {*}$axil -min 0 $axil_outputs
+
+# resets
+# In test mode each reset_sync passes its input straight to its output, and its two flops reach
+# nothing but that mux (rtl/reset_sync.v) and sit on no scan chain, so their state is never used
+# in shift. The release of their clears is left untimed, since the tester's reset edge has no
+# relation to their clock here
+set_false_path -hold -from [get_ports {rst_n axil_rst_n}] -to [get_cells {u_core_reset_sync.* u_axil_reset_sync.*}]
