@@ -72,7 +72,7 @@ record in ``runs/``, and a record that does not exist yet is marked "to be run".
        a toggle. The clocks are declared related.
      - fixed
      - ``+test=crossing`` (ten events back to back in both phases of ``axil_clk``, clears among
-       them, counters exact). Sign-off crossing check in ``runs/signoff_1.rst`` (to be run).
+       them, counters exact). Sign-off crossing check in ``runs/signoff_1.rst``.
    * - R7
      - ``rst_n`` falls just after an edge with ``s_axis_tvalid`` high, and a synchronously reset
        ``s_axis_tready`` stays high one more edge, and the beat is lost. An AXI4-Lite write taken at
@@ -101,7 +101,7 @@ record in ``runs/``, and a record that does not exist yet is marked "to be run".
        runs full batches against the model.
      - fixed
      - ``+test=workload`` at L = 2 (step_cycles 49,248, lanes 3, product 147,744).
-       ``make full_loop`` with the whole sign-off, ``runs/signoff_1.rst`` (to be run).
+       ``make full_loop`` with the whole sign-off (``make signoff``, ``runs/signoff_1.rst``).
    * - R10
      - Strips of 8 to 10 um and a 10.8 um sliver beside the keep-out had rows under 14 um beside a
        macro, which get no taps, failing the 30 um tap rule.
@@ -110,7 +110,8 @@ record in ``runs/``, and a record that does not exist yet is marked "to be run".
        blocked.
      - fixed in the flow
      - ``make layout_check`` (tap test of ``flow/check_floorplan.tcl``) and ``signoff run --early``
-       on the placed design in CI. ``runs/place_1.rst`` (to be run).
+       on the placed design in CI (``runs/place_3.rst``). The placement check of the whole sign-off in
+       ``runs/signoff_1.rst``.
    * - R11
      - Only M6 crosses a stack east-west. About 2,600 wires crossed the first east stack against
        about 2,100 free M6 tracks.
@@ -119,15 +120,17 @@ record in ``runs/``, and a record that does not exist yet is marked "to be run".
        what does not fit, and a demand table per stack boundary.
      - fixed in the plan
      - Demand table in plan.rst. Global-route demand and overflow per boundary from
-       ``flow/route_demand.tcl`` in ``runs/place_1.rst`` (to be run).
+       ``flow/route_demand.tcl`` in ``runs/place_1.rst`` to ``runs/place_3.rst`` and
+       ``runs/route_2.rst``. Every stack boundary is now inside its tracks, and the overflow left is
+       inside the field (open).
    * - R12
      - Blocked 4 um channels left no sites beside 14 of 18 macros. A far SRAM clock pin fed over
        108 um of M6 had about 97 ps of slew against the 60 ps limit.
      - high
      - Placeable, tapped 15 um channels with the last clock buffer beside each pin.
      - fixed in the flow
-     - Clock tree in ``runs/route_1.rst`` (to be run). Sign-off clock-pin slew in
-       ``runs/signoff_1.rst`` (to be run).
+     - Clock tree in ``runs/route_2.rst``. Sign-off clock-pin slew (clocks check) in
+       ``runs/signoff_1.rst``.
    * - R13
      - The cell count had no line for hold buffers. SRAM inputs and scan shift add 10,000 to 16,000
        cells, near the 110,000 that one sign-off run handles.
@@ -135,8 +138,8 @@ record in ``runs/``, and a record that does not exist yet is marked "to be run".
      - The layout's additions are budgeted (plan.rst), HB delay cells are freed, and LANES is set to
        3.
      - budgeted
-     - Synthesis count 78,617 in ``runs/synth_trial.rst``. Routed count in ``runs/route_1.rst``
-       (to be run).
+     - Synthesis counts in ``runs/synth_trial.rst`` and ``runs/synth_2.rst`` (89,948 frozen).
+       Routed count in ``runs/route_2.rst``.
    * - S1
      - Points packets A, B and C back to back, B with an element at or above p. B gives no result,
        so the receiver takes C's results as B's, and every later verdict is shifted by four.
@@ -155,8 +158,8 @@ record in ``runs/``, and a record that does not exist yet is marked "to be run".
        left reset.
      - fixed
      - ``+test=reset_core`` and ``+test=reset_both`` (release at every phase, a packet offered in
-       the first cycle after). Timing of the distribution registers in ``runs/signoff_1.rst`` (to
-       be run). Four-state reset simulation (to be run).
+       the first cycle after). Timing of the distribution registers in ``runs/signoff_1.rst``.
+       Four-state reset simulation (``make reset4``, in CI).
    * - S3
      - After an odd number of commands, an ``axil_rst_n`` alone clears the toggle and the core runs
        a command that nobody sent. An ``rst_n`` alone clears the core's copy and repeats the old
@@ -176,7 +179,7 @@ record in ``runs/``, and a record that does not exist yet is marked "to be run".
        status, the response and the toggle all use.
      - fixed
      - ``+test=reset_core`` (CMD refused during a core reset), ``+test=reset_both`` (a CMD write
-       in every reset case). Sign-off crossing check in ``runs/signoff_1.rst`` (to be run).
+       in every reset case). Sign-off crossing check in ``runs/signoff_1.rst``.
    * - S5
      - The plan kept only M1 to M4 out of the keep-out and let block signals and straps cross on M5
        to M7. The monitor's connections meet 384-bit buses and straps at integration.
@@ -186,4 +189,5 @@ record in ``runs/``, and a record that does not exist yet is marked "to be run".
        it. The bus tracks beside the square were recounted (plan.rst).
      - fixed in the flow
      - ``make layout_check`` (blockage and grid-opening tests of ``flow/check_floorplan.tcl``).
-       Routing beside the keep-out in ``runs/place_1.rst`` (to be run).
+       Routing beside the keep-out in ``runs/route_1.rst`` and ``runs/route_2.rst``: the worst
+       router conflicts are at the halo's corners.
