@@ -1,9 +1,9 @@
 # timing repair on the global routes
-# setup is repaired by sizing only. The stock repair_design here buffered 8,755 nets (8,236 of them
-# within their limits, for what routing might add), which doubled the overflow that had lengthened
-# them, so only nets over a slew or load limit are buffered, with a tenth in hand
+# cells only change size and threshold here: repair_design on these routes buffered 8,755 nets
+# (8,236 of them within their limits, for what routing might add), which doubled the overflow
+# that had lengthened them. Buffering only the nets over a limit fixed none of the sign-off's
+# slew misses and cost 170 ps of setup and 46 ps of hold there
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_buffering -setup_margin 0 -repair_tns 100 -verbose
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
