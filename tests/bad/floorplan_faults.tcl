@@ -30,12 +30,20 @@ $bpin setPlacementStatus PLACED
 puts "pin-sides: scan_out\[3\] moved to the west edge"
 
 # the first macro east of the field mirrored, so its pins face the macro beside it
+set east_x {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK" && [lindex [$inst getLocation] 0] == round(139.442 * $units) &&
+  set x [lindex [$inst getLocation] 0]
+  if {[[$inst getMaster] getType] eq "BLOCK" && $x > [[$block getDieArea] xMax] / 3 &&
+      ($east_x eq {} || $x < $east_x)} {
+    set east_x $x
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK" && [lindex [$inst getLocation] 0] == $east_x &&
       [$inst getOrient] eq "R0"} {
     $inst setPlacementStatus PLACED
     $inst setOrient MY
-    $inst setLocation [expr {round(139.442 * $units)}] [lindex [$inst getLocation] 1]
+    $inst setLocation $east_x [lindex [$inst getLocation] 1]
     $inst setPlacementStatus FIRM
     puts "macros: [$inst getName] mirrored at [$inst getLocation]"
     break
