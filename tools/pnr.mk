@@ -87,8 +87,8 @@ pnr-slice-check: $(PNR_RESULTS)/5_route.odb
 	  $(PNR_RUN) $(PNR_FLOW)/slice_check.tcl > $(PNR_REPORTS)/slice_check.rpt 2>&1; \
 	  status=$$?; grep -v '^read' $(PNR_REPORTS)/slice_check.rpt; exit $$status
 
-# picture of the placed layout, drawn by openroad since laypnr draws none
-pnr-picture: $(PNR_WORK)/placed.png
+# pictures of the placed and the routed layout, drawn by openroad since laypnr draws none
+pnr-picture: $(PNR_WORK)/placed.png $(PNR_WORK)/routed.png
 
 $(PNR_RESULTS)/3_place.odb.def: $(PNR_RESULTS)/3_place.odb
 	$(PNR_MAKE) $(notdir $@)
@@ -102,3 +102,9 @@ $(PNR_WORK)/placed.png: $(PNR_RESULTS)/3_place.odb.def
 
 pnr-clean:
 	rm -rf $(PNR_WORK)
+
+# the routed picture shows the signal layers over the cells
+$(PNR_WORK)/routed.png: $(PNR_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$< PICTURE_PNG=$(PNR_WORK)/routed_full.png \
+	  PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" $(PICTURE_EXE) -exit $(PNR_FLOW)/picture.tcl > $(PNR_WORK)/routed_picture.log 2>&1
+	convert $(PNR_WORK)/routed_full.png -resize 800x -colors 32 PNG8:$@
