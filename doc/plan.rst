@@ -43,8 +43,9 @@ Units
      - ``mle_lane``, ``mle_limb_mul``
      - 3 (LANES)
      - 384-bit Montgomery product in CIOS order with 32-bit limbs, result below p. A 32x32
-       multiplier in two pipeline stages and a 64-bit accumulate closed in one cycle. The reduction
-       factor m comes from a separate low-half multiplier and never stalls the main multiplier.
+       multiplier in two pipeline stages and a 64-bit accumulate closed in one cycle, written as
+       3:2 compression and a Sklansky carry network. The reduction factor m comes from a separate
+       low-half multiplier and never stalls the main multiplier.
    * - Fp2 group
      - ``mle_fp2_group``
      - 1
@@ -66,7 +67,10 @@ Units
      - 1
      - Six 384-bit read buses, one per bank, to seven destinations (one operand port per lane, two
        per add/subtract unit). Write-back to the two scratch banks from the lanes, the add/subtract
-       units, the input unit and two constant codes (zero and R mod p) that need no register.
+       units, the input unit and two constant codes (zero and R mod p) that need no register. Each
+       destination segment's 6:1 select (``mle_xbar_select``) and each source's stage of the
+       write-back OR chain (``mle_write_stage``) is a kept module, so that the layout finds its
+       cells by name.
    * - Step sequencer
      - ``mle_sequencer``, ``mle_schedule``
      - 1
@@ -582,8 +586,14 @@ placement. The exception is the lane's sum ``t_q``, a delay line read at word 0 
 words 10 and 11. Its words form a folded ring of 16-row steps on the first rows above the keep-out
 (words 12, 0, 11, 1, 10, 2, 9, 3, 8, 4, 7, 5, 6 from the bottom), so that every shift spans at most
 two steps, and the multiplier's ``product_q`` and the accumulator's ``head_q``, ``carry_q`` and
-``top_q`` are placed beside its lower half. After detailed routing at least 95% of them lie within 2 um of their sites and none has
-left its column.
+``top_q`` are placed beside its lower half. The sequencer's start, go and operation registers of
+each unit sit at the middle height of its column. After detailed routing at least 95% of them lie
+within 2 um of their sites and none has left its column.
+
+The bank registers of each macro are held in the channel its pins face by a region during global
+placement, and the regions are then released, because the legalizer keeps every later cell (clock,
+hold and repair buffers) out of a region's rows. The macros of E1 face the field, and theirs take a
+6 um strip at the field's east edge.
 
 Pins
 ~~~~
@@ -755,8 +765,10 @@ Clock tree
 ``clk`` enters at the south edge between the keep-out and the east block, near the sequencer, and a
 trunk is buffered north to the centre of the field. From there a balanced tree covers the field, the
 west strip, the four channels and E1's strip. Branches to the west pass north or south of the
-keep-out, never over it. The SRAM clock pins join the register tree, with their last buffer in the
-channel or strip beside the pin. Clock gates stand in the columns they gate.
+keep-out, never over it. The SRAM clock pins join the register tree, each through a buffer of its
+own in the channel or strip beside the pin, fed two levels above the leaf of the macro's address
+register so that the macro's inputs keep their hold margin. Clock gates stand at the centre of the
+registers they gate, one for each 64-bit segment of a wide register.
 
 ``axil_clk`` enters on the west edge and feeds only the west strip. A delay at its root matches its
 insertion delay to the mean ``clk`` latency, and crossing paths need no bulk hold repair.
