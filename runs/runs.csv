@@ -13,3 +13,6 @@ synth_2,2026-12-26,2e941e5,synth,3,,,,,80766,37365.8,prefix adders and clock gat
 synth_2,2026-12-26,24ba069,synth,142,,,,,84009,37657.3,aim at 0.8 of the period; spare by the synthesis estimate
 synth_2,2026-12-26,293c931,synth,141,,,,,89948,37842.6,crossbar selects and write-back stages as kept modules; spare by the synthesis estimate
 rtl_freeze,2026-12-26,293c931,synth,141,,,,,89948,37842.6,RTL frozen; outline 304.67 x 203.04 um (61859.8 um2) from the LEF area 38356.3 um2
+route_1,2026-12-26,293c931,route,-326,-260000,-20,105737,317494,107041,,flow of 0c45890; slack and hold at global route before its repair; the router gave up after three rounds; extraction refused the shorts
+route_2,2026-12-26,a245b71,route,-418,-417096,-122,72054,178426,104120,,frozen netlist; slack and hold at the first global route before its repair; placed wns -486; final stage fails on extraction; GDS merged
+signoff_1,2026-12-26,a245b71,signoff,-192,-112300,-20,,105098,89930,16105,whole sign-off on route_2 in both modes; SIGNOFF FAIL; setup at SS and hold at FF from the routed layout; drc is the sign-off's router-rule count; cells are the synthesized count and area the placed standard cells; IR 9.35% VDD

@@ -6,13 +6,16 @@ the Miller loops of (hashed message, public key) and (signature, negated generat
 coefficients that are loaded once. It is one flat ASAP7 macro with 18 `fakeram_256x128` SRAMs and
 three Montgomery lanes, targeted at 1.41 GHz (709 ps) at SS, 0.63 V, 100 C, with hold met at FF.
 
-![placed layout](doc/placed.png)
+![routed layout](doc/routed.png)
 
-The picture is the placed design of runs/place_2.rst (macros in two-high stacks along
-the north edge, the keep-out square west of the field, the south band below).
+The picture is the routed layout of runs/route_2.rst: macros in two-high stacks along the north
+edge, the compute field between the west and east blocks, the keep-out square a third of the way in
+and a quarter up, the south band below. The placed layout is in doc/placed.png.
 
-**The design is not signed off.** It is placed at full size but not routed, and placed timing at
-SS misses the clock. Every open item stands in signoff/pending with its figure.
+**The design is not signed off.** It is routed at full size to a GDS, but the compute field is
+congested: detailed routing leaves 178,426 violations, so the layout has shorts, the routed timing
+misses at SS and at FF, and the whole sign-off fails on routing, rules, LVS, timing and slew. Every
+miss stands in signoff/pending with its figure. The RTL is frozen (commit 293c931).
 
 ## Targets and results
 
@@ -20,22 +23,40 @@ SS misses the clock. Every open item stands in signoff/pending with its figure.
 |---|---|---|---|
 | Function | bit-exact against the model | all nine testbench runs pass; three 63-step batches exact | `make bench`, `make full_loop` |
 | Throughput | at most 190,000 / LANES = 63,333 cycles a loop step | 49,248 (workload, loop length 2); 52,076 (full loop) | testbench FIGURE lines |
-| Synthesized cells | about 90,000 | 78,617 (LANES = 3) | runs/synth_trial.rst |
-| Outline | 1.5:1 at 62% starting utilization | 301.43 x 200.88 um, 62.01% | `make layout_check` |
-| Setup at SS, func | no negative slack | -774 ps placed, -825 ps at global route | runs/place_3.rst |
-| Hold at FF | no negative slack | not measured: no routed layout | |
-| Global-route overflow | none | 429,820 tracks | runs/place_3.rst |
-| Cells after global route | about 110,000 | 127,560 | runs/place_3.rst |
-| SLVT share | at most 32% of cells | 6.8% (synthesis) | `make vt_share` |
-| Slice placement | 95% within 2 um after routing, none out of its column | not measured after routing | `make slice_check` |
-| Static IR drop | 3% per rail | not measured | |
+| Synthesized cells | about 90,000 | 89,948 (LANES = 3) | runs/synth_2.rst |
+| Outline | 1.5:1 at 62% starting utilization, frozen with the RTL | 304.67 x 203.04 um, 62.0% | runs/synth_2.rst, `make layout_check` |
+| Setup at SS, func | no negative slack | -486 ps placed; -192 ps after routing (2,973 endpoints) | runs/route_2.rst, runs/signoff_1.rst |
+| Hold at FF | no negative slack | -20 ps after routing (225 endpoints, scan inputs) | runs/signoff_1.rst |
+| Global-route overflow | none | 72,054 tracks, all inside the compute field | runs/route_2.rst |
+| Router violations | none | 178,426 | runs/route_2.rst |
+| Cells after global route | about 110,000 | 104,120 (taps and end caps left out) | runs/route_2.rst |
+| SLVT share | at most 32% of cells | 11.6% of the routed netlist | `make vt_share` |
+| Slice placement | 95% within 2 um after routing, none out of its column | 100% (12,583 registers), none out | `make slice_check` |
+| Scan chains | every chain shifts on the final netlist | 16 chains, 21,347 flops | `make scan_check` |
+| Static IR drop | 3% per rail | 9.35% VDD, 5.12% VSS, fed on the 43.2 um chip grid | runs/signoff_1.rst |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off mutants |
-| Equivalence | last netlist of the flow proved equal to the RTL | synthesized netlist proved; clock-tree netlist inconclusive | `make equiv` |
-| Sign-off | SIGNOFF PASS at SS and FF | not run: no routed layout | |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off mutants |
+| Equivalence | last netlist of the flow proved equal to the RTL | routed netlist proved (two jobs, 20 s) | `make equiv` |
+| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF FAIL: 21 checks pass; routing, drc, lvs, slack and electrical miss as listed, and ir and clocks missed unlisted in that run and are listed now | runs/signoff_1.rst |
 
-The layout figures come from commit 6c80315 (runs/place_3.rst), the others from the runs that the
-source column names on the same commit.
+The layout and sign-off figures come from the flow of commit a245b71 on the frozen RTL (runs/route_2.rst,
+runs/signoff_1.rst), the others from the runs that the source column names on the same commits.
+
+## Status
+
+Closed: the specification, model and RTL at full size with three lanes, the bench with coverage
+and mutants in CI, synthesis at 89,948 cells, the RTL freeze and its outline, the floorplan and scan
+targets, scan chains that shift on the routed netlist, the slice placement after routing, the
+equivalence of the routed netlist with the RTL, a routed layout with its GDS, and one whole sign-off
+run in both modes.
+
+Open: the compute field does not route. The lanes, add/subtract units and crossbar fill about 72% of
+its rows, and the keep-out, closed to M1 to M7, cuts three of its five columns, so global route
+overflows by 72,054 tracks there and detailed routing gives up. Routed timing, slew, LVS, the rule
+decks and the static drop follow from that. Placed setup (-486 ps) is far from the -35 ps target.
+The next step is fewer wires in the field or more room for it (runs/route_2.rst): add/subtract units
+that read only the two scratch banks, one coefficient bus in place of four, or a wider field. The
+testbench's runs take about 52 s together under load, over the 40 s they should stay within.
 
 ## Using it
 
@@ -45,12 +66,17 @@ signoff/mle.toml with the locked limits in signoff/mle.limits.toml), OpenROAD-fl
 tools that tools/README.rst lists with the step each one runs.
 
     make test        # what CI runs: model tests, testbench with coverage and mutants, four-state
-                     # reset check, synthesis, the flow as far as it goes, equivalence, early
-                     # sign-off, the floorplan and scan check; ends on "N passed, M failed"
+                     # reset check, synthesis, the flow to the final layout, the flow's figures
+                     # against signoff/pending, equivalence, early sign-off, the floorplan, slice
+                     # and scan checks, and every project check on a bad input; ends on
+                     # "N passed, M failed"
     make synth       # netlist in build/synth
     make place       # floorplan and placement in build/pnr
+    make final       # the routed layout, its DEF and GDS
     make full_loop   # three 63-step batches against the model
-    make signoff     # the whole sign-off and the project's own checks, from a clean checkout
+    make signoff     # from a clean checkout: the layout to its GDS, the whole sign-off and the
+                     # project's own checks (vt_share, reset4, layout_check, slice_check,
+                     # scan_check, full_loop, bad_inputs)
 
 `build` may be a link to a folder outside the checkout. Stages rerun when the content of their
 inputs changes.
@@ -71,4 +97,4 @@ inputs changes.
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | runs/ | run table and records |
 
-The design is one flat level, so there is no timing across levels to check.
+The design is one flat level, so there is no timing across levels to check, and no script for it.
