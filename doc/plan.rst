@@ -702,17 +702,22 @@ all six read buses cross it inside the lane group and the square takes 44 um of 
 leaves out M2 and takes M4 at half. Global routing checks every boundary, and its overflow at each
 is recorded with the first full-size placement (``runs/place_1.rst``).
 
-==============================  ============================
-Boundary                        Global-route use, upper/band
-==============================  ============================
-W1                              74% / 38%
-W2                              159% / 64%
-Field beside the keep-out       229% / 173%
-E1 and E2                       176% / 154%
-E3 and E4                       58% / 106%
-E5 and E6                       34% / 48%
-E7                              2% / 14%
-==============================  ============================
+The table gives the global route's use of each cut, upper part and band, in the first placement
+(``runs/place_1.rst``, cuts taken in the middle of a routing cell, which also counted local nets) and
+in the layout of the frozen netlist (``runs/route_2.rst``, cuts at routing-cell edges). Every cut is
+now inside its tracks, and the overflow left is inside the field (72,054 tracks).
+
+==============================  ==================  ==================
+Boundary                        place_1             route_2
+==============================  ==================  ==================
+W1                              74% / 38%           30% / 9%
+W2                              159% / 64%          71% / 31%
+Field beside the keep-out       229% / 173%         54% / 84%
+E1 and E2                       176% / 154%         84% / 65%
+E3 and E4                       58% / 106%          42% / 44%
+E5 and E6                       34% / 48%           35% / 15%
+E7                              2% / 14%            1% / 7%
+==============================  ==================  ==================
 
 
 Power grid
@@ -741,11 +746,11 @@ where 3% of 0.7 V is 21 mV. The budget is shared out between the levels of the g
 ===========================================  =========  ===============
 Part of the path                             Share      Measured
 ===========================================  =========  ===============
-M9 and M8 mesh, feed point to M6             1.0%       to be measured
-M6 and M5 straps with their vias             1.0%       to be measured
-M2 and M1 rails with the cell vias           0.5%       to be measured
+M9 and M8 mesh, feed point to M6             1.0%       not split out
+M6 and M5 straps with their vias             1.0%       not split out
+M2 and M1 rails with the cell vias           0.5%       not split out
 Reserve                                      0.5%
-Total per net                                3.0%       to be measured
+Total per net                                3.0%       9.35% VDD, 5.12% VSS
 ===========================================  =========  ===============
 
 The block is fed at points on its M9 straps at the chip grid's pitch of 43.2 um in both directions,
@@ -776,10 +781,10 @@ insertion delay to the mean ``clk`` latency, and crossing paths need no bulk hol
 =============================================  ===================  ===============
 Item                                           Target               Measured
 =============================================  ===================  ===============
-``clk`` insertion delay                        about 250 ps         to be measured
-skew at port registers                         within 30 ps         to be measured
-clock slew at every register and macro pin     <= 60 ps (typical)   to be measured
-``axil_clk`` insertion against ``clk`` mean    within 30 ps         to be measured
+``clk`` insertion delay                        about 250 ps         324 ps (SS), 240 ps (TT)
+skew at port registers                         within 30 ps         17.9 ps (SS)
+clock slew at every register and macro pin     <= 60 ps (typical)   71.6 ps, 34 of 21,351 pins over
+``axil_clk`` insertion against ``clk`` mean    within 30 ps         34 ps below (SS), 26 ps (TT)
 =============================================  ===================  ===============
 
 The slew limit is checked at the typical corner, and the tree is built to meet it at SS. Flops and
@@ -899,16 +904,19 @@ Cell budget
 ================================================  ==================  ==========================
 Item                                              Estimate            Measured
 ================================================  ==================  ==========================
-Synthesized netlist (LANES = 3)                                       78,617 (first synthesis)
-SRAM input hold buffers (2,484 nets)              about 8,700         to be measured
-Scan shift hold buffers (one per four flops)      about 5,300         to be measured
-Clock trees                                       about 1,000         to be measured
-Timing repair                                     about 2,000         to be measured
-Routed netlist                                    about 95,600        to be measured
+Synthesized netlist (LANES = 3)                                       89,948 (frozen)
+SRAM input and scan shift hold buffers            about 14,000        5,516 in all
+Clock trees                                       about 1,000         443
+Timing repair                                     about 2,000         about 15,300
+Routed netlist                                    about 95,600        105,260
 ================================================  ==================  ==========================
 
 Each of the 18 macros has its own input registers, so the SRAM input nets are 18 times 128 write
 data, 8 address and 2 enable nets. Their pins need 50 ps of hold at every corner, which at FF takes
 three or four buffers per net. The HB delay cells are left free for this. The synthesized netlist
 has 21,000 registers. One sign-off run handles up to about 110,000 cells, and the plan keeps about
-13% in reserve. The routed count is recorded with the first routed run (``runs/route_1.rst``).
+13% in reserve. The measured figures come from the layout of ``runs/route_2.rst``: hold buffers
+from the tree and global-route stages, clock buffers with the SRAM clock buffers and the
+``axil_clk`` delay, and the buffers of placement and tree-stage repair. The routed netlist holds
+105,260 cells, less fill, taps and end caps. The clock figures are the sign-off's
+(``runs/signoff_1.rst``).
