@@ -29,12 +29,17 @@ does, and figures that depend on it are estimates.
 ==============================  ========================================================
 Figure                          Value
 ==============================  ========================================================
-Width x height                  299.3 x 199.5 um (first synthesis, fixed at RTL freeze)
-Cell count, routed              to be measured
-Power at the workload           to be measured
-``clk`` insertion delay         to be measured
-``axil_clk`` insertion delay    to be measured
+Width x height                  304.67 x 203.04 um (fixed at RTL freeze)
+Cell count, routed              105,260 (fill, taps and end caps left out)
+Power at the workload           148.4 mW (typical corner)
+``clk`` insertion delay         324 ps at SS, 240 ps at TT, 193 ps at FF (mean)
+``axil_clk`` insertion delay    290 ps at SS, 214 ps at TT, 169 ps at FF (mean)
 ==============================  ========================================================
+
+The figures come from the first routed layout (``runs/route_2.rst``) and its sign-off
+(``runs/signoff_1.rst``). That layout still has router violations and shorts, and routed wiring
+crosses the keep-out square where the router gave up, so none of these views is fit for the chip
+yet.
 
 
 Pins
@@ -100,10 +105,11 @@ Keep-out
 --------
 
 A 40 x 40 um square centred at (W/3, H/4) from the block's south-west corner is reserved for the
-chip's thermal and supply monitor. At the first-synthesis outline it spans x 79.8 to 119.8 um and
-y 29.9 to 69.9 um. The frozen figures follow the outline.
+chip's thermal and supply monitor. At the frozen outline it spans x 81.56 to 121.56 um and
+y 30.76 to 70.76 um.
 
-The block has no cells, no fill and no wiring of its own in the square on any layer, M1 to M9. Its
+The block has no cells and no fill in the square, and is to have no wiring of its own there on any
+layer, M1 to M9 (the first routed layout still has wires there, where the router gave up). Its
 placement blockage and its routing blockage on M1 to M7 extend 2 um around the square. The M8 and
 M9 mesh of the block stops at the square's edge, which leaves an opening through which the
 monitor's supply and signals can leave upwards. The LEF shows the square free of obstruction on
@@ -128,9 +134,9 @@ any margin from it.
 ==============================  ===============
 Figure                          Value
 ==============================  ===============
-Block power at the workload     to be measured
-Static drop, ``VDD``            to be measured
-Static drop, ``VSS``            to be measured
+Block power at the workload     148.4 mW (typical corner)
+Static drop, ``VDD``            9.35% (over the 3% limit)
+Static drop, ``VSS``            5.12% (over the 3% limit)
 ==============================  ===============
 
 
@@ -146,6 +152,6 @@ at 0 while ``test_mode`` is 0, so the chip may leave the scan outputs unconnecte
 ==================  ===============
 Chain               Length (flops)
 ==================  ===============
-0 (``axil_clk``)    to be measured
-1 to 15             to be measured
+0 (``axil_clk``)    81
+1 to 15             1,417 or 1,418
 ==================  ===============

@@ -5,7 +5,7 @@ Design specification
 a batch of four it multiplies two Miller loops, of (hashed message, public key) and (signature,
 negated generator), using line coefficients of the two G2 points that are precomputed off-chip and
 loaded once. It is one flat hard macro on ASAP7 with 18 ``fakeram_256x128`` macros and, with three
-multiplier lanes, 78,617 standard cells after synthesis. Its timing target is 709 ps (1.41 GHz) at
+multiplier lanes, 89,948 standard cells after synthesis (frozen RTL). Its timing target is 709 ps (1.41 GHz) at
 SS, 0.63 V and 100 C, with hold met at FF. The chip carries 16 of them.
 
 What is seen at the ports and registers is specified in interface.rst.
