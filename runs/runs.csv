@@ -16,3 +16,4 @@ rtl_freeze,2026-12-26,293c931,synth,141,,,,,89948,37842.6,RTL frozen; outline 30
 route_1,2026-12-26,293c931,route,-326,-260000,-20,105737,317494,107041,,flow of 0c45890; slack and hold at global route before its repair; the router gave up after three rounds; extraction refused the shorts
 route_2,2026-12-26,a245b71,route,-418,-417096,-122,72054,178426,104120,,frozen netlist; slack and hold at the first global route before its repair; placed wns -486; final stage fails on extraction; GDS merged
 signoff_1,2026-12-26,a245b71,signoff,-192,-112300,-20,,105098,89930,16105,whole sign-off on route_2 in both modes; SIGNOFF FAIL; setup at SS and hold at FF from the routed layout; drc is the sign-off's router-rule count; cells are the synthesized count and area the placed standard cells; IR 9.35% VDD
+ci_clean,2026-12-26,532b6f2,test,-418,-417096,-122,72054,178426,104120,,clean clone at eight threads with an empty home folder: make test 16 passed and 0 failed in 26 min; final counted as the listed miss flow_final; figures equal to route_2

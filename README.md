@@ -78,6 +78,10 @@ tools that tools/README.rst lists with the step each one runs.
                      # project's own checks (vt_share, reset4, layout_check, slice_check,
                      # scan_check, full_loop, bad_inputs)
 
+From a clean checkout of commit 532b6f2 with an empty home folder, `make test` took 26 minutes on
+eight threads and ended "16 passed, 0 failed", with the final stage counted as the listed miss
+`flow_final`; the layout figures matched those of runs/route_2.rst exactly.
+
 `build` may be a link to a folder outside the checkout. Stages rerun when the content of their
 inputs changes.
 
