@@ -14,7 +14,8 @@ and a quarter up, the south band below. The placed layout is in doc/placed.png.
 
 **The design is not signed off.** It is routed at full size to a GDS, but the compute field is
 congested: detailed routing leaves 178,426 violations, so the layout has shorts, the routed timing
-misses at SS and at FF, and the whole sign-off fails on routing, rules, LVS, timing and slew. Every
+misses at SS and at FF, and the whole sign-off fails on routing, rules, LVS, timing, slew and static
+drop. Every
 miss stands in signoff/pending with its figure. The RTL is frozen (commit 293c931).
 
 ## Targets and results
@@ -52,8 +53,9 @@ run in both modes.
 
 Open: the compute field does not route. The lanes, add/subtract units and crossbar fill about 72% of
 its rows, and the keep-out, closed to M1 to M7, cuts three of its five columns, so global route
-overflows by 72,054 tracks there and detailed routing gives up. Routed timing, slew, LVS, the rule
-decks and the static drop follow from that. Placed setup (-486 ps) is far from the -35 ps target.
+overflows by 72,054 tracks there and detailed routing gives up. Routed timing, slew, LVS and the rule
+decks follow from that. The static drop (9.35% on VDD) misses too, with the feed grid's VDD columns
+off-centre on the block (runs/signoff_1.rst). Placed setup (-486 ps) is far from the -35 ps target.
 The next step is fewer wires in the field or more room for it (runs/route_2.rst): add/subtract units
 that read only the two scratch banks, one coefficient bus in place of four, or a wider field. The
 testbench's runs take about 52 s together under load, over the 40 s they should stay within.
