@@ -94,3 +94,21 @@ SRAM at 2 mW are the next things to weigh, with the M8 and M9 strap widths.
 
 Clocks and the static drop failed unlisted in this run and have been listed since; every other miss
 was listed when it ran. Each stands in signoff/pending with its figure.
+
+Clean checkout
+--------------
+
+``make signoff`` was then run from a clean checkout of commit 532b6f2 with an empty home folder,
+after ``make test`` there. It rebuilt nothing but the failing final stage, ran the whole sign-off
+and the project's checks after it (vt_share, reset4, layout_check, slice_check, scan_check, full_loop
+and every bad input), all of which passed, in 60 minutes. With ir and clocks listed, its verdict is open,
+and its recorded figures lie within the 2% of runs/signoff.csv:
+
+::
+
+    SIGNOFF OPEN mle (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks,
+    electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+
+The lock check is not applicable there, since the locked limits lie outside the checkout.
+

@@ -38,7 +38,7 @@ miss stands in signoff/pending with its figure. The RTL is frozen (commit 293c93
 | Coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off mutants |
 | Equivalence | last netlist of the flow proved equal to the RTL | routed netlist proved (two jobs, 20 s) | `make equiv` |
-| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF FAIL: 21 checks pass; routing, drc, lvs, slack and electrical miss as listed, and ir and clocks missed unlisted in that run and are listed now | runs/signoff_1.rst |
+| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF FAIL on the first run (ir and clocks not yet listed); SIGNOFF OPEN from a clean checkout with `make signoff`: 21 checks pass, routing, drc, lvs, slack, electrical, clocks and ir miss as listed | runs/signoff_1.rst |
 
 The layout and sign-off figures come from the flow of commit a245b71 on the frozen RTL (runs/route_2.rst,
 runs/signoff_1.rst), the others from the runs that the source column names on the same commits.
@@ -48,8 +48,8 @@ runs/signoff_1.rst), the others from the runs that the source column names on th
 Closed: the specification, model and RTL at full size with three lanes, the bench with coverage
 and mutants in CI, synthesis at 89,948 cells, the RTL freeze and its outline, the floorplan and scan
 targets, scan chains that shift on the routed netlist, the slice placement after routing, the
-equivalence of the routed netlist with the RTL, a routed layout with its GDS, and one whole sign-off
-run in both modes.
+equivalence of the routed netlist with the RTL, a routed layout with its GDS, and the whole sign-off
+in both modes, run by `make signoff` from a clean checkout with every miss listed.
 
 Open: the compute field does not route. The lanes, add/subtract units and crossbar fill about 72% of
 its rows, and the keep-out, closed to M1 to M7, cuts three of its five columns, so global route
