@@ -40,6 +40,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_open.tcl
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/slice_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 # cells fill under half of the free rows, but the field's wires, not its cells, set the
 # congestion: each step of spreading (0.80, 0.70, 0.62) lengthened the read buses and the units'
 # own nets and raised the overflow of a global route on the placement (about 90k, 125k, 250k)
