@@ -30,7 +30,7 @@ PNR_ROUTE_SECONDS ?= 2400
 PNR_MAKE += DETAILED_ROUTE_ARGS="-droute_time_limit $(PNR_ROUTE_SECONDS) -drc_report_iter_step 5 -verbose 1"
 
 PNR_HOOKS_FLOORPLAN = $(addprefix $(PNR_FLOW)/,config.mk outline.tcl floorplan.tcl scan_swap.tcl pdn.tcl pdn_open.tcl)
-PNR_HOOKS_PLACE = $(addprefix $(PNR_FLOW)/,slice_place.tcl place_post.tcl scan_stitch.tcl)
+PNR_HOOKS_PLACE = $(addprefix $(PNR_FLOW)/,slice_place.tcl place_post.tcl scan_stitch.tcl place_repair.tcl)
 PNR_HOOKS_CTS = $(addprefix $(PNR_FLOW)/,cts_pre.tcl cts_post.tcl)
 PNR_HOOKS_GRT = $(addprefix $(PNR_FLOW)/,global_route.tcl grt_post.tcl route_demand.tcl)
 
