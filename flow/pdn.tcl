@@ -25,8 +25,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 1.712 -pitch 21.6 -offset 1.356
-add_pdn_stripe -grid core -layer M8 -width 1.0 -spacing 1.0 -pitch 21.6 -offset 0.849
-add_pdn_stripe -grid core -layer M9 -width 1.0 -spacing 1.0 -pitch 21.6 -offset 1.0
+# the mesh carries only supply, and M9 has 0.4 ohm a square, so its straps are wide and dense
+# to keep the drop from the feed points small
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 0.849
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
