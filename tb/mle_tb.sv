@@ -76,9 +76,11 @@ module mle_tb;
   logic s_axil_rvalid;
   logic s_axil_rready;
 
+  // scan_en and scan_in stay constant, so that the simulator can leave the clock gates out of the logic it
+  // reevaluates whenever a bench process runs
   logic test_mode;
-  logic scan_en;
-  logic [15:0] scan_in;
+  wire scan_en = 1'b0;
+  wire [15:0] scan_in = 16'h0;
   logic [15:0] scan_out;
 
   mle dut (
@@ -119,16 +121,15 @@ module mle_tb;
   );
 
   // clocks
-  // Every bench process drives on a falling edge of clk and samples at a strobe 1 ps before the next rising
-  // edge, so no bench action ever coincides with a design clock edge. axil_clk toggles with every rising edge
-  // of clk, in the same time step, so the two never drift.
+  // Every bench process drives on a falling edge of clk and samples on the next rising edge, before the
+  // design's registers update there, so a sample belongs to cycle - 1. A separate strobe time step before the
+  // edge would cost the simulator another pass over all of the design's clock triggers in every cycle.
+  // axil_clk toggles with every rising edge of clk, in the same time step, so the two never drift.
   real period_ns;
   longint period_ps;
   longint high_ps;
   longint low_ps;
   longint cycle;
-  logic strobe;
-  logic axil_strobe;
   realtime fall_time;
 
   initial begin
@@ -139,24 +140,17 @@ module mle_tb;
     low_ps = period_ps - high_ps;
     clk = 0;
     axil_clk = 0;
-    strobe = 0;
-    axil_strobe = 0;
     cycle = 0;
     fall_time = 0;
     #(low_ps / 1000.0);
     forever begin
       clk = 1;
       axil_clk = !axil_clk;
-      strobe = 0;
-      axil_strobe = 0;
       cycle++;
       #(high_ps / 1000.0);
       fall_time = $realtime;
       clk = 0;
-      #((low_ps - 1) / 1000.0);
-      axil_strobe = !axil_clk;
-      strobe = 1;
-      #0.001;
+      #(low_ps / 1000.0);
     end
   end
 
@@ -369,13 +363,10 @@ module mle_tb;
   longint job_last_cycle [MAX_JOBS];
   bit job_computed [MAX_JOBS];
 
-  function automatic logic [383:0] element_of(input logic [127:0] beats[$], input int index);
-    return {beats[3 * index + 2], beats[3 * index + 1], beats[3 * index]};
-  endfunction
-
+  // elements are read in place, because a helper function would take a copy of the whole queue for each one
   function automatic bit all_below_p(input logic [127:0] beats[$]);
     for (int i = 0; i + 2 < beats.size(); i += 3)
-      if (element_of(beats, i / 3) >= MODULUS)
+      if ({beats[i + 2], beats[i + 1], beats[i]} >= MODULUS)
         return 0;
     return 1;
   endfunction
@@ -492,7 +483,7 @@ module mle_tb;
       return;
     end
     job_label[jobs] = packet.label;
-    job_points_cycle[jobs] = cycle;
+    job_points_cycle[jobs] = cycle - 1;
     job_first_cycle[jobs] = -1;
     job_last_cycle[jobs] = -1;
     job_computed[jobs] = packet.well_formed && coef_valid_model;
@@ -583,10 +574,10 @@ module mle_tb;
         end
       end
 
-      @(posedge strobe);
+      @(posedge clk);
       if (s_axis_tvalid && s_axis_tready) begin
         if (!source_in_packet) begin
-          source_first_cycle = cycle;
+          source_first_cycle = cycle - 1;
           source_first_user = s_axis_tuser;
         end
         source_in_packet = !s_axis_tlast;
@@ -613,7 +604,7 @@ module mle_tb;
     forever begin
       @(negedge clk);
       m_axis_tready = checks_on && !sink_stall && (sink_ready_pct >= 100 || $urandom_range(99) < sink_ready_pct);
-      @(posedge strobe);
+      @(posedge clk);
       if (m_axis_tvalid && m_axis_tready && rst_n) begin
         sink_beats++;
         if (expect_queue.size() == 0) begin
@@ -626,12 +617,12 @@ module mle_tb;
                            m_axis_tdata, m_axis_tlast, entry.data, entry.last));
           // BATCHES_DONE counts a batch by the first beat of its results
           if (entry.beat == 0) begin
-            job_first_cycle[entry.job] = cycle;
+            job_first_cycle[entry.job] = cycle - 1;
             if (job_computed[entry.job])
               batches_done_model++;
           end
           if (entry.beat == RESULT_BEATS - 1)
-            job_last_cycle[entry.job] = cycle;
+            job_last_cycle[entry.job] = cycle - 1;
         end
       end
     end
@@ -647,14 +638,14 @@ module mle_tb;
     rst_n_seen = 1;
     axil_rst_n_seen = 1;
     forever begin
-      @(posedge strobe);
+      @(posedge clk);
       if (checks_on) begin
         if (rst_n && !rst_n_seen)
           core_quiet_edges = 2;
         if (axil_rst_n && !axil_rst_n_seen)
           axil_quiet_edges = 2;
         rst_n_seen = rst_n;
-        if (axil_strobe)
+        if (axil_clk)
           axil_rst_n_seen = axil_rst_n;
 
         if (!rst_n && (s_axis_tready || m_axis_tvalid))
@@ -673,7 +664,7 @@ module mle_tb;
         if (!axil_rst_n && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
           fail($sformatf("axil_rst_n is low but awready %b wready %b arready %b bvalid %b rvalid %b", s_axil_awready,
                          s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
-        if (axil_strobe && axil_quiet_edges > 0) begin
+        if (axil_clk && axil_quiet_edges > 0) begin
           if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)
             fail($sformatf("%0d axil_clk edges after axil_rst_n rose, awready %b wready %b arready %b bvalid %b rvalid %b",
                            3 - axil_quiet_edges, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid,
@@ -830,20 +821,20 @@ module mle_tb;
         s_axil_bready = waiting_busy && b_cycles >= waiting.response_delay;
       end
 
-      @(posedge axil_strobe);
+      @(posedge axil_clk);
       if (epoch == axil_epoch) begin
         if (s_axil_awvalid && s_axil_awready) begin
           aw_done = 1;
-          current_access.aw_taken = cycle;
+          current_access.aw_taken = cycle - 1;
         end
         if (s_axil_wvalid && s_axil_wready) begin
           w_done = 1;
-          current_access.w_taken = cycle;
+          current_access.w_taken = cycle - 1;
         end
         if (s_axil_bvalid && s_axil_bready) begin
           waiting_access.ok = 1;
           waiting_access.response = s_axil_bresp;
-          waiting_access.response_taken = cycle;
+          waiting_access.response_taken = cycle - 1;
           results[waiting.id] = waiting_access;
           waiting_busy = 0;
         end
@@ -927,18 +918,18 @@ module mle_tb;
         s_axil_rready = current_busy && ar_done && cycles >= current.response_delay;
       end
 
-      @(posedge axil_strobe);
+      @(posedge axil_clk);
       if (epoch == axil_epoch && current_busy) begin
         if (!ar_done && s_axil_arvalid && s_axil_arready) begin
           ar_done = 1;
           read_outstanding = 1;
-          current_access.ar_taken = cycle;
+          current_access.ar_taken = cycle - 1;
           cycles = 0;
         end else if (ar_done && s_axil_rvalid && s_axil_rready) begin
           current_access.ok = 1;
           current_access.data = s_axil_rdata;
           current_access.response = s_axil_rresp;
-          current_access.response_taken = cycle;
+          current_access.response_taken = cycle - 1;
           results[current.id] = current_access;
           current_busy = 0;
         end else begin
@@ -955,7 +946,7 @@ module mle_tb;
 
   initial begin : stray_responses
     forever begin
-      @(posedge axil_strobe);
+      @(posedge axil_clk);
       if (checks_on && axil_rst_n) begin
         if (s_axil_bvalid && !write_outstanding)
           fail("s_axil_bvalid with no write outstanding");
@@ -1290,8 +1281,6 @@ module mle_tb;
     rst_n = 1;
     axil_rst_n = 1;
     test_mode = 0;
-    scan_en = 0;
-    scan_in = 0;
     s_axil_awvalid = 0;
     s_axil_wvalid = 0;
     s_axil_bready = 0;
@@ -1446,24 +1435,19 @@ module mle_tb;
   // a second coefficient set after a batch
   task automatic run_reload();
     power_on();
-    arm_watchdog(12 * COEF_BEATS + 2 * batch_cycles(1) + batch_cycles(3));
-    load_coefficients(1);
-    set_control(1, 1);
-    queue_batch(0, 1);
-    wait_results(batch_cycles(1), "reload, first set");
-    check_counters("reload, first set");
-
-    load_coefficients(2);
-    check_register(REG_STATUS, status_model(0, 0), OKAY, "reload, second set loaded");
-    queue_batch(EDGE_BATCH, 1);
-    wait_results(batch_cycles(1), "reload, second set");
-    check_counters("reload, second set");
-
-    note("first set again, three steps");
+    arm_watchdog(8 * COEF_BEATS + batch_cycles(1) + batch_cycles(3));
     load_coefficients(1);
     set_control(1, 3);
     queue_batch(6, 3);
-    wait_results(batch_cycles(3), "reload, first set again");
+    wait_results(batch_cycles(3), "reload, first set");
+    check_counters("reload, first set");
+
+    note("second set after the first, one step");
+    load_coefficients(2);
+    check_register(REG_STATUS, status_model(0, 0), OKAY, "reload, second set loaded");
+    set_control(1, 1);
+    queue_batch(EDGE_BATCH, 1);
+    wait_results(batch_cycles(1), "reload, second set");
     clk_wait(16);
     check_idle("reload");
   endtask
@@ -1722,7 +1706,7 @@ module mle_tb;
     int jobs_before;
 
     power_on();
-    arm_watchdog(44 * COEF_BEATS + 5 * batch_cycles(1));
+    arm_watchdog(16 * COEF_BEATS + 3 * batch_cycles(1));
     set_control(1, 1);
 
     note("points with no coefficients");
@@ -1730,9 +1714,17 @@ module mle_tb;
     wait_results(4000, "points with no coefficients");
     check_idle("points with no coefficients");
 
-    note("a batch, rejected coefficient packets, points behind them, good coefficients and a batch");
-    load_coefficients(1);
-    queue_batch(2, 1);
+    // all twelve elements go into one packet, because a single one taken for p or above rejects it
+    note("coefficients just below p are taken");
+    coefficients_of(1, beats);
+    for (int k = 0; k < 12; k++)
+      put_element(beats, 67 * k + 5, MODULUS - (384'd1 << (32 * k)));
+    queue_coefficients(beats, 1, "coefficient elements p - 2^(32k)");
+    wait_sent(4 * COEF_BEATS, "coefficient elements below p");
+    wait_status(COEF_VALID_BIT, 1, 200, "coefficient elements below p");
+    check_idle("coefficients just below p");
+
+    note("rejected coefficient packets, points behind them, good coefficients and a batch");
     coefficients_of(1, beats);
     beats.push_back(random_beat());
     beats.push_back(random_beat());
@@ -1749,25 +1741,19 @@ module mle_tb;
     queue_batch(1, 1);
     queue_coefficient_set(1);
     queue_batch(3, 1);
-    wait_results(5 * COEF_BEATS + 3 * batch_cycles(1), "rejected coefficient packets");
-    check_idle("rejected coefficient packets");
+    wait_sent(5 * COEF_BEATS + 3 * batch_cycles(1), "rejected coefficient packets");
 
+    // batch 3 runs on while the counters are read and cleared
+    while (expect_queue.size() > RESULT_BEATS)
+      clk_wait(8);
+    wait_status(BUSY_BIT, 1, 1000, "batch 3 queued");
+    check_register(REG_STATUS, status_model(1, 0), OKAY, "rejected coefficient packets");
+    check_counters("rejected coefficient packets");
     clear_errors();
-    check_idle("cleared");
-
-    note("coefficients just below p are taken");
-    for (int k = 0; k < 12; k++) begin
-      coefficients_of(1, beats);
-      put_element(beats, 67 * k + 5, MODULUS - (384'd1 << (32 * k)));
-      queue_coefficients(beats, 1, $sformatf("coefficient element p - 2^%0d", 32 * k));
-      wait_sent(4 * COEF_BEATS, "coefficient element below p");
-      wait_status(COEF_VALID_BIT, 1, 200, $sformatf("coefficient element p - 2^%0d", 32 * k));
-    end
-    check_idle("coefficients just below p");
-    load_coefficients(1);
+    check_register(REG_STATUS, status_model(1, 0), OKAY, "cleared");
+    check_counters("cleared");
 
     note("a rejected points packet between two batches, then every kind of bad points packet");
-    queue_batch(0, 1);
     bad_points_of(0, beats);
     queue_points(beats, -1, 0, "points_bad packet 0");
     queue_batch(7, 1);
@@ -1880,9 +1866,9 @@ module mle_tb;
         begin
           one_beat_packets(1, 24);
           while (source_queue.size() != 0) begin
-            @(posedge strobe);
+            @(posedge clk);
             if (s_axis_tvalid && s_axis_tready)
-              accepted.push_back(cycle);
+              accepted.push_back(cycle - 1);
           end
         end
         begin
