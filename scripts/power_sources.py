@@ -8,13 +8,14 @@ import re
 import sys
 
 LAYER = "M9"
+CROSS_LAYER = "M8"
 NETS = ("VDD", "VSS")
 
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
 
 
-def read_def(path):
-    """Units, die box and the straight wires of each supply net on the top layer."""
+def read_def(path, layer=LAYER):
+    """Units, die box and the straight wires of each supply net on one layer."""
     with open(path) as source:
         text = source.read()
     units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
@@ -32,7 +33,7 @@ def read_def(path):
             continue
         for segment in re.split(r"\+\s*(?:ROUTED|FIXED|COVER|SHIELD\s+\S+)\b|\bNEW\b", statement)[1:]:
             words = segment.split()
-            if len(words) < 2 or words[0] != LAYER:
+            if len(words) < 2 or words[0] != layer:
                 continue
             points = []
             for x, y in POINT.findall(segment):
@@ -46,7 +47,7 @@ def read_def(path):
                 straps[head.group(1)].append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
     for net in NETS:
         if not straps[net]:
-            sys.exit("%s: no %s wires on %s" % (path, net, LAYER))
+            sys.exit("%s: no %s wires on %s" % (path, net, layer))
     return box, straps
 
 
@@ -70,6 +71,7 @@ def main():
     args = parser.parse_args()
 
     box, straps = read_def(args.def_file)
+    _, cross_straps = read_def(args.def_file, CROSS_LAYER)
     width, height = box[2] - box[0], box[3] - box[1]
 
     # each net is fed on a square grid centred on the block; a point lands on the nearest strap of
@@ -82,20 +84,27 @@ def main():
     sources = {net: [] for net in NETS}
     dropped = {net: 0 for net in NETS}
     farthest = {net: 0.0 for net in NETS}
-    for net in NETS:
-        # the grid's columns stand on straps of the net, one pitch apart, and of the strap
-        # centres that can start them the one whose columns are centred on the block is taken, so
-        # that the feed is as even at the east edge as at the west
-        centres = sorted((x1 + x2) / 2 for x1, y1, x2, y2 in straps[net] if y2 - y1 > x2 - x1)
-        middle = (box[0] + box[2]) / 2
+
+    # the chip's straps are laid over the block's mesh: columns on M9 straps and rows on M8 straps
+    # of the net, so that every point is a crossing of the mesh and its current spreads both ways
+    # at once. Of the strap centres that can start them, the one that centres the points on the
+    # block is taken
+    def centred(centres, low, high, fallback):
+        middle = (low + high) / 2
 
         def spread(first):
-            count = int((box[2] - first) // args.pitch) + 1
+            count = int((high - first) // args.pitch) + 1
             return abs(first + (count - 1) * args.pitch / 2 - middle), count
 
-        candidates = [centre for centre in centres if centre < box[0] + args.pitch] or [x0]
-        start = min(candidates, key=lambda centre: spread(centre)[0])
-        columns = spread(start)[1]
+        candidates = [centre for centre in centres if centre < low + args.pitch] or [fallback]
+        first = min(candidates, key=lambda centre: spread(centre)[0])
+        return first, spread(first)[1]
+
+    for net in NETS:
+        start, columns = centred(sorted((x1 + x2) / 2 for x1, y1, x2, y2 in straps[net] if y2 - y1 > x2 - x1),
+                                 box[0], box[2], x0)
+        y0, rows = centred(sorted((y1 + y2) / 2 for x1, y1, x2, y2 in cross_straps[net] if x2 - x1 > y2 - y1),
+                           box[1], box[3], y0)
         for row in range(rows):
             for column in range(columns):
                 x, y = start + column * args.pitch, y0 + row * args.pitch
