@@ -30,14 +30,14 @@ does, and figures that depend on it are estimates.
 Figure                          Value
 ==============================  ========================================================
 Width x height                  304.67 x 203.04 um (fixed at RTL freeze)
-Cell count, routed              105,260 (fill, taps and end caps left out)
-Power at the workload           148.4 mW (typical corner)
-``clk`` insertion delay         324 ps at SS, 240 ps at TT, 193 ps at FF (mean)
-``axil_clk`` insertion delay    290 ps at SS, 214 ps at TT, 169 ps at FF (mean)
+Cell count, routed              105,355 (fill, taps and end caps left out)
+Power at the workload           150.8 mW (typical corner)
+``clk`` insertion delay         332 ps at SS, 241 ps at TT, 191 ps at FF (mean)
+``axil_clk`` insertion delay    315 ps at SS, 233 ps at TT, 183 ps at FF (mean)
 ==============================  ========================================================
 
-The figures come from the first routed layout (``runs/route_2.rst``) and its sign-off
-(``runs/signoff_1.rst``). That layout still has router violations and shorts, and routed wiring
+The figures come from the routed layout of ``runs/route_3.rst`` and its sign-off
+(``runs/signoff_2.rst``). That layout still has router violations and shorts, and routed wiring
 crosses the keep-out square where the router gave up, so none of these views is fit for the chip
 yet.
 
@@ -120,10 +120,13 @@ outline there, and connects it through the opening. The block's sign-off runs wi
 Power
 -----
 
-``VDD`` and ``VSS`` are the M9 straps of the block's mesh, in pairs at a pitch of 21.6 um. The block
-is signed off with its supply fed at points on those straps at a pitch of 43.2 um in both
-directions, which stands for the crossings of the chip's top-level grid. The chip must feed every
-second M9 pair at least at that pitch, or the block's drop figure does not hold.
+``VDD`` and ``VSS`` are the M9 straps of the block's mesh, 1.6 um wide in pairs at a pitch of
+10.8 um, over M8 straps of the same width at 21.6 um. The block is signed off with its supply fed at
+points 43.2 um apart in both directions, which stand for the crossings of the chip's top-level
+grid: the columns of each net lie on its M9 straps (``VDD`` at x = 25.2 + 43.2k um, ``VSS`` at
+x = 1.0 + 43.2k um) and the rows on its M8 straps, so every point is a crossing of the block's mesh.
+signoff/power_sources.toml lists them. The chip must feed the block at least at these points, or
+the block's drop figure does not hold.
 
 The block's static drop is at most 3% of the supply on each net, measured from those feed points,
 with each SRAM at 2 mW and the rest at the power of the sustained workload. Drops in a hierarchy
@@ -134,9 +137,9 @@ any margin from it.
 ==============================  ===============
 Figure                          Value
 ==============================  ===============
-Block power at the workload     148.4 mW (typical corner)
-Static drop, ``VDD``            9.35% (over the 3% limit)
-Static drop, ``VSS``            5.12% (over the 3% limit)
+Block power at the workload     150.8 mW (typical corner)
+Static drop, ``VDD``            4.35% (over the 3% limit)
+Static drop, ``VSS``            2.61%
 ==============================  ===============
 
 

@@ -731,9 +731,10 @@ M2     horizontal  rails over the M1 rails                                0.018 
 M5     vertical    strap pairs, continued over every macro and tied to    0.12         2.16
                    its M4 rails at each crossing
 M6     horizontal  strap pairs                                            0.288        10.8
-M7     vertical    vias between M6 and M8 only                            (none)       (none)
-M8     horizontal  mesh, straps over every second M6 pair                 1.0          21.6
-M9     vertical    mesh, the block's supply pins                          1.0          21.6
+M7     vertical    narrow straps under every second M9 pair, which carry  0.288        21.6
+                   the vias between M6 and M8 and nothing else
+M8     horizontal  mesh, straps over every second M6 pair                 1.6          21.6
+M9     vertical    mesh, the block's supply pins                          1.6          10.8
 =====  ==========  =====================================================  ===========  ============
 
 The grid leaves the keep-out square open on every layer. M8 and M9 straps that would cross it stop
@@ -750,15 +751,24 @@ M9 and M8 mesh, feed point to M6             1.0%       not split out
 M6 and M5 straps with their vias             1.0%       not split out
 M2 and M1 rails with the cell vias           0.5%       not split out
 Reserve                                      0.5%
-Total per net                                3.0%       9.35% VDD, 5.12% VSS
+Total per net                                3.0%       4.35% VDD, 2.61% VSS
 ===========================================  =========  ===============
 
 The block is fed at points on its M9 straps at the chip grid's pitch of 43.2 um in both directions,
-that is on every second M9 pair at 43.2 um intervals along it, about 35 points per net. It is not
-fed over whole straps. In the chip the supply reaches the block only through the via arrays where
-the chip's top-level straps cross the block's M9 straps, and feeding whole straps would hide the
-drop along them. The pitch is a multiple of the M9 strap pitch, which puts every point on a strap of
-its net. Integration must feed the block at least this densely (integration.rst).
+about 35 points per net. It is not fed over whole straps. In the chip the supply reaches the block
+only through the via arrays where the chip's top-level straps cross the block's M9 straps, and
+feeding whole straps would hide the drop along them. The chip's straps are laid over the block's
+mesh: the columns of each net stand on its M9 straps and the rows on its M8 straps, so every point is
+a crossing of the mesh. The pitch is a multiple of both strap pitches, and the columns and rows of
+each net are centred on the block (VDD columns at x = 25.2 + 43.2k um, VSS at 1.0 + 43.2k). Points
+that would fall on the keep-out move to the nearest strap beside it. Integration must feed the block
+at least this densely and at these places (integration.rst).
+
+The mesh is dense because M9 has 0.4 ohm a square in the sign-off's rules. With 1.0 um straps at
+21.6 um and the VDD columns off-centre, the drop was 9.35% on VDD and 5.12% on VSS. Centred columns,
+1.6 um straps with M9 at 10.8 um, and rows on the M8 straps brought it to 4.35% and 2.61%
+(runs/signoff_2.rst). The worst points lie just north of the keep-out, where the mesh is open,
+beside the field's clock buffers.
 
 Because the SRAM model has only a typical view, every figure that rests on its power or timing is an
 estimate.

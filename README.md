@@ -8,15 +8,14 @@ three Montgomery lanes, targeted at 1.41 GHz (709 ps) at SS, 0.63 V, 100 C, with
 
 ![routed layout](doc/routed.png)
 
-The picture is the routed layout of runs/route_2.rst: macros in two-high stacks along the north
+The picture is the routed layout of runs/route_3.rst: macros in two-high stacks along the north
 edge, the compute field between the west and east blocks, the keep-out square a third of the way in
 and a quarter up, the south band below. The placed layout is in doc/placed.png.
 
 **The design is not signed off.** It is routed at full size to a GDS, but the compute field is
-congested: detailed routing leaves 178,426 violations, so the layout has shorts, the routed timing
+congested: detailed routing leaves 257,115 violations, so the layout has shorts, the routed timing
 misses at SS and at FF, and the whole sign-off fails on routing, rules, LVS, timing, slew and static
-drop. Every
-miss stands in signoff/pending with its figure. The RTL is frozen (commit 293c931).
+drop. Every miss stands in signoff/pending with its figure. The RTL is frozen (commit 293c931).
 
 ## Targets and results
 
@@ -26,15 +25,15 @@ miss stands in signoff/pending with its figure. The RTL is frozen (commit 293c93
 | Throughput | at most 190,000 / LANES = 63,333 cycles a loop step | 49,248 (workload, loop length 2); 52,076 (full loop) | testbench FIGURE lines |
 | Synthesized cells | about 90,000 | 89,948 (LANES = 3) | runs/synth_2.rst |
 | Outline | 1.5:1 at 62% starting utilization, frozen with the RTL | 304.67 x 203.04 um, 62.0% | runs/synth_2.rst, `make layout_check` |
-| Setup at SS, func | no negative slack | -486 ps placed; -192 ps after routing (2,973 endpoints) | runs/route_2.rst, runs/signoff_1.rst |
-| Hold at FF | no negative slack | -20 ps after routing (225 endpoints, scan inputs) | runs/signoff_1.rst |
-| Global-route overflow | none | 72,054 tracks, all inside the compute field | runs/route_2.rst |
-| Router violations | none | 178,426 | runs/route_2.rst |
-| Cells after global route | about 110,000 | 104,120 (taps and end caps left out) | runs/route_2.rst |
-| SLVT share | at most 32% of cells | 11.6% of the routed netlist | `make vt_share` |
+| Setup at SS, func | -35 ps placed; no negative slack routed | -17.7 ps placed; -194 ps after routing (1,308 endpoints) | runs/route_3.rst, runs/signoff_2.rst |
+| Hold at FF | no negative slack | -8.5 ps after routing (5 scan-input endpoints) | runs/signoff_2.rst |
+| Global-route overflow | none | 77,223 tracks, nearly all inside the compute field | runs/route_3.rst |
+| Router violations | none | 257,115 | runs/route_3.rst |
+| Cells after global route | about 110,000 | 105,355 (taps and end caps left out) | runs/route_3.rst |
+| SLVT share | at most 32% of cells | 16.6% of the routed netlist | `make vt_share` |
 | Slice placement | 95% within 2 um after routing, none out of its column | 100% (12,583 registers), none out | `make slice_check` |
 | Scan chains | every chain shifts on the final netlist | 16 chains, 21,347 flops | `make scan_check` |
-| Static IR drop | 3% per rail | 9.35% VDD, 5.12% VSS, fed on the 43.2 um chip grid | runs/signoff_1.rst |
+| Static IR drop | 3% per rail | 4.35% VDD, 2.61% VSS, fed on the 43.2 um chip grid | runs/signoff_2.rst |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off mutants |
 | Equivalence | last netlist of the flow proved equal to the RTL | routed netlist proved (two jobs, 20 s) | `make equiv` |
@@ -46,19 +45,18 @@ runs/signoff_1.rst), the others from the runs that the source column names on th
 ## Status
 
 Closed: the specification, model and RTL at full size with three lanes, the bench with coverage
-and mutants in CI, synthesis at 89,948 cells, the RTL freeze and its outline, the floorplan and scan
+and mutants in CI and its runs within 40 s, synthesis at 89,948 cells, placed setup at SS within
+35 ps (-17.7 ps, with a setup repair on the placement), the RTL freeze and its outline, the floorplan and scan
 targets, scan chains that shift on the routed netlist, the slice placement after routing, the
 equivalence of the routed netlist with the RTL, a routed layout with its GDS, and the whole sign-off
 in both modes, run by `make signoff` from a clean checkout with every miss listed.
 
-Open: the compute field does not route. The lanes, add/subtract units and crossbar fill about 72% of
+Open: the compute field does not route. The lanes, add/subtract units and crossbar fill about 76% of
 its rows, and the keep-out, closed to M1 to M7, cuts three of its five columns, so global route
-overflows by 72,054 tracks there and detailed routing gives up. Routed timing, slew, LVS and the rule
-decks follow from that. The static drop (9.35% on VDD) misses too, with the feed grid's VDD columns
-off-centre on the block (runs/signoff_1.rst). Placed setup (-486 ps) is far from the -35 ps target.
-The next step is fewer wires in the field or more room for it (runs/route_2.rst): add/subtract units
-that read only the two scratch banks, one coefficient bus in place of four, or a wider field. The
-testbench's runs take about 52 s together under load, over the 40 s they should stay within.
+overflows by 77,223 tracks there and detailed routing gives up. Routed timing, slew, LVS and the rule
+decks follow from that (runs/route_3.rst). The static drop on VDD (4.35%) misses too, at the clock
+buffers just north of the keep-out, where the mesh is open. The next step is a floorplan that takes
+a unit out of the field, which goes through the design review first (runs/route_3.rst).
 
 ## Using it
 
