@@ -120,8 +120,8 @@ record in ``runs/``, and a record that does not exist yet is marked "to be run".
        what does not fit, and a demand table per stack boundary.
      - fixed in the plan
      - Demand table in plan.rst. Global-route demand and overflow per boundary from
-       ``flow/route_demand.tcl`` in ``runs/place_1.rst`` to ``runs/place_3.rst`` and
-       ``runs/route_2.rst``. Every stack boundary is now inside its tracks, and the overflow left is
+       ``flow/route_demand.tcl`` in ``runs/place_1.rst`` to ``runs/place_3.rst``,
+       ``runs/route_2.rst`` and ``runs/route_3.rst``. Every stack boundary is now inside its tracks, and the overflow left is
        inside the field (open).
    * - R12
      - Blocked 4 um channels left no sites beside 14 of 18 macros. A far SRAM clock pin fed over
@@ -130,7 +130,7 @@ record in ``runs/``, and a record that does not exist yet is marked "to be run".
      - Placeable, tapped 15 um channels with the last clock buffer beside each pin.
      - fixed in the flow
      - Clock tree in ``runs/route_2.rst``. Sign-off clock-pin slew (clocks check) in
-       ``runs/signoff_1.rst``.
+       ``runs/signoff_1.rst`` and ``runs/signoff_2.rst`` (3 pins over, open).
    * - R13
      - The cell count had no line for hold buffers. SRAM inputs and scan shift add 10,000 to 16,000
        cells, near the 110,000 that one sign-off run handles.
@@ -139,7 +139,7 @@ record in ``runs/``, and a record that does not exist yet is marked "to be run".
        3.
      - budgeted
      - Synthesis counts in ``runs/synth_trial.rst`` and ``runs/synth_2.rst`` (89,948 frozen).
-       Routed count in ``runs/route_2.rst``.
+       Routed counts in ``runs/route_2.rst`` and ``runs/route_3.rst`` (105,355).
    * - S1
      - Points packets A, B and C back to back, B with an element at or above p. B gives no result,
        so the receiver takes C's results as B's, and every later verdict is shifted by four.

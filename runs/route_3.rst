@@ -45,7 +45,23 @@ extraction faults (final report)       18,613         19,599          22,843
 =====================================  =============  ==============  =============
 
 All three ran on eight threads from the frozen netlist. Cell counts leave out taps and end caps.
-Global route now takes 90 s against 383 s, and detailed routing 9 minutes against 4.5.
+Global route now takes 90 s against 383 s, and detailed routing 9 minutes against 4.5. A clean
+checkout of commit dd061b7 gave the same figures with ``make test``.
+
+Every stack boundary and the cut through the keep-out stay inside their tracks (demand table of
+``flow/route_demand.tcl``, upper part and band):
+
+===========================  ======  ===============  ===============
+Cut                          x (um)  Upper            Band
+===========================  ======  ===============  ===============
+W1                           23.4    745 (30%)        192 (10%)
+W2                           55.3    1,681 (68%)      541 (27%)
+field beside the keep-out    101.5   4,088 (54%)      1,381 (83%)
+E1 and E2                    159.6   2,113 (86%)      1,317 (65%)
+E3 and E4                    208.1   1,042 (42%)      883 (44%)
+E5 and E6                    256.5   880 (36%)        302 (15%)
+E7                           296.4   17 (1%)          128 (6%)
+===========================  ======  ===============  ===============
 
 Why the field does not route
 ----------------------------

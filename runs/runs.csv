@@ -19,3 +19,5 @@ signoff_1,2026-12-26,a245b71,signoff,-192,-112300,-20,,105098,89930,16105,whole 
 ci_clean,2026-12-26,532b6f2,test,-418,-417096,-122,72054,178426,104120,,clean clone at eight threads with an empty home folder: make test 16 passed and 0 failed in 26 min; final counted as the listed miss flow_final; figures equal to route_2
 place_repair,2026-12-26,f5ae6c5,route,-375,-324060,-54,71782,191264,104758,,setup repair on the placement (placed wns -11.8 ps and tns -42 ps); old supply mesh; slack and hold at the first global route before its repair
 route_3,2026-12-26,5c9a310,route,-336,-348122,-79,77223,257115,105355,,placement repair and the 1.6 um M8 and M9 mesh; placed wns -17.7 ps and tns -58 ps; slack and hold at the first global route before its repair; final stage fails on extraction; GDS merged
+ci_clean,2026-12-26,dd061b7,test,-336,-348122,-79,77223,257115,105355,,clean clone at eight threads with an empty home folder: make test 16 passed and 0 failed in 25 min; final counted as the listed miss flow_final; figures equal to route_3
+signoff_2,2026-12-26,dd061b7,signoff,-194,-46040,-8,,122649,89930,16466,whole sign-off on route_3 in both modes; SIGNOFF OPEN (21 passed, 7 open, none failed); setup at SS and hold at FF from the routed layout; drc is the sign-off's router-rule count; cells are the synthesized count and area the placed standard cells; IR 4.35% VDD 2.61% VSS

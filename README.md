@@ -37,10 +37,11 @@ drop. Every miss stands in signoff/pending with its figure. The RTL is frozen (c
 | Coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off mutants |
 | Equivalence | last netlist of the flow proved equal to the RTL | routed netlist proved (two jobs, 20 s) | `make equiv` |
-| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF FAIL on the first run (ir and clocks not yet listed); SIGNOFF OPEN from a clean checkout with `make signoff`: 21 checks pass, routing, drc, lvs, slack, electrical, clocks and ir miss as listed | runs/signoff_1.rst |
+| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF OPEN: 21 checks pass; routing, drc, lvs, slack, electrical, clocks and ir miss as listed, none fails unlisted | runs/signoff_2.rst |
 
-The layout and sign-off figures come from the flow of commit a245b71 on the frozen RTL (runs/route_2.rst,
-runs/signoff_1.rst), the others from the runs that the source column names on the same commits.
+The layout and sign-off figures come from the flow of commit 5c9a310 on the frozen RTL with the feed
+points of commit 4836792 (runs/route_3.rst, runs/signoff_2.rst), the others from the runs that the
+source column names.
 
 ## Status
 
@@ -78,9 +79,9 @@ tools that tools/README.rst lists with the step each one runs.
                      # project's own checks (vt_share, reset4, layout_check, slice_check,
                      # scan_check, full_loop, bad_inputs)
 
-From a clean checkout of commit 532b6f2 with an empty home folder, `make test` took 26 minutes on
+From a clean checkout of commit dd061b7 with an empty home folder, `make test` took 25 minutes on
 eight threads and ended "16 passed, 0 failed", with the final stage counted as the listed miss
-`flow_final`; the layout figures matched those of runs/route_2.rst exactly.
+`flow_final`; the layout figures matched those of runs/route_3.rst exactly.
 
 `build` may be a link to a folder outside the checkout. Stages rerun when the content of their
 inputs changes.
