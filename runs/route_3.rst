@@ -90,7 +90,9 @@ The band under the keep-out holds bits 0 to 68 of the three columns that the squ
 band carries them on top of its own logic and the buses. Two changes were tried at placement and
 global route and dropped, because they raised the overflow of the first routes: fewer bits in the
 band (the band's rows at 40% of the bit density above the square, 228,603 to 343,650 tracks) and
-rows in the sliver west of the square (to 252,761). The field has no room for either. The next
-step is a floorplan that takes a unit out of the field, most likely one add/subtract unit into the
-south band under the east block, which is about 80% empty, and that change goes through the design
-review first.
+rows in the sliver west of the square (to 252,761). The field has no room for either. The next step
+is a floorplan that takes a unit out of the field, and that change goes through the design review
+first. The likeliest candidate is the logic of one add/subtract unit (1,776 um2) in the south band
+under the east block, where placed cells fill 1,742 of 5,678 um2, with its two crossbar destinations
+left in the field, because they select from all six read buses. About 1,150 operand and result wires
+would then cross from the field into the band, against its 1,800 or so east-west tracks.
