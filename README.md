@@ -35,7 +35,7 @@ drop. Every miss stands in signoff/pending with its figure. The RTL is frozen (c
 | Scan chains | every chain shifts on the final netlist | 16 chains, 21,347 flops | `make scan_check` |
 | Static IR drop | 3% per rail | 4.35% VDD, 2.61% VSS, fed on the 43.2 um chip grid | runs/signoff_2.rst |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20; the seven survivors in runs/mutants.rst | sign-off mutants |
 | Equivalence | last netlist of the flow proved equal to the RTL | routed netlist proved (two jobs, 20 s) | `make equiv` |
 | Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF OPEN: 21 checks pass; routing, drc, lvs, slack, electrical, clocks and ir miss as listed, none fails unlisted | runs/signoff_2.rst |
 
