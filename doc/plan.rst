@@ -835,7 +835,7 @@ each SRAM is 16.72 x 84 um (1,404.5 um2) against the 1,375.9 um2 of its Liberty,
 above the synthesis report's.
 
 The RTL is frozen at commit 293c931 (``runs/synth_2.rst``), and the outline below is fixed with it.
-The signoff configuration holds the die area to it as a goal (``die_area_um2``).
+The limits hold the die area to it as a goal (``die_area_um2``, 61,800 to 61,920 um2).
 
 ============================  ====================  ===============================
 Quantity                      First synthesis       Frozen (RTL freeze, 293c931)

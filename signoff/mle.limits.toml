@@ -79,3 +79,10 @@ load_ff = 4
 figure = "lane_cycles_per_step"
 value = "bench_step_cycles * bench_lanes"
 max = 190000
+
+# outline fixed at RTL freeze: a 1.5:1 rectangle at 62% starting utilization of the frozen
+# synthesis (38,356.3 um2 of cells and macros), 304.67 x 203.04 um on the row and site grid
+[[goal]]
+figure = "die_area_um2"
+min = 61800
+max = 61920

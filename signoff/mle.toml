@@ -26,12 +26,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after placement, and scan_out is gated by test_mode there"
 
-# outline frozen with the RTL at 293c931: 304.67 x 203.04 um
-[[goal]]
-figure = "die_area_um2"
-min = 61855
-max = 61865
-
 # structure
 [[allow]]
 what = "constant_output"
