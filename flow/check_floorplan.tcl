@@ -84,14 +84,31 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 }
 verdict blockage [expr {[llength $open] == 0}] "routing blockage over the square and halo on M1 to M7[expr {[llength $open] ? ", missing on $open" : ""}]"
 
+# the square is clear of every wire on M1 to M7; the mesh on M8 and M9 runs on over it, except
+# for the opening reserved at its centre
+set opening_half [expr {round(5.4 * $units)}]
+set centre_x [expr {($x1 + $x2) / 2}]
+set centre_y [expr {($y1 + $y2) / 2}]
 set wires [dict create]
+set mesh 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[overlaps $box $x1 $y1 $x2 $y2]} {
-        set layer [expr {[$box isVia] ? "via" : [[$box getTechLayer] getName]}]
-        dict incr wires $layer
+      if {![overlaps $box $x1 $y1 $x2 $y2]} {
+        continue
       }
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$box getTechLayer] getName]
+      }
+      if {$layer in {M8 M9} && ![overlaps $box [expr {$centre_x - $opening_half}] [expr {$centre_y - $opening_half}] \
+            [expr {$centre_x + $opening_half}] [expr {$centre_y + $opening_half}]]} {
+        incr mesh
+        continue
+      }
+      dict incr wires $layer
     }
   }
   set wire [$net getWire]
@@ -103,7 +120,7 @@ foreach net [$block getNets] {
     }
   }
 }
-verdict grid-opening [expr {[dict size $wires] == 0}] "no supply or signal wire over the square[expr {[dict size $wires] ? ": $wires" : ""}]"
+verdict grid-opening [expr {[dict size $wires] == 0 && $mesh > 0}] "$mesh mesh shapes on M8 and M9 over the square, and no other wire there or in its opening[expr {[dict size $wires] ? ": $wires" : ""}]"
 
 # pins by side
 set sides {
@@ -148,7 +165,7 @@ set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 verdict clock-pin [expr {[$clock_box xMin] > $x2 + $halo}] [format "clk at x %.2f, east of the keep-out" [um [$clock_box xMin]]]
 
 # macros: two-high stacks flush with the north edge, pins on an edge that faces a channel of at
-# least 14 um (a tapped row) or the field
+# least 10 um or the field; the taps of its rows are checked below
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -181,7 +198,7 @@ foreach inst $macros {
       set gap [expr {min($gap, [$other_box xMin] - [$box xMax])}]
     }
   }
-  if {$gap < 14 * $units} {
+  if {$gap < 9.9 * $units} {
     lappend problems [format "%s pins face %.2f um" $name [um $gap]]
   }
 }

@@ -30,6 +30,8 @@ export HOLD_CELLS = HB*_ASAP7*
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FLOOR_UTILIZATION = 0.62
+# 304.67 x 203.04 um, from the netlist frozen at 293c931 (sites and rows)
+export FROZEN_OUTLINE = 5642 752
 export FLOOR_ASPECT = 1.5
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.5

@@ -46,14 +46,17 @@ set macro_height [expr {double([$macro_master getHeight]) / $units}]
 # stacks
 # two macros high, flush with the north edge; the lower edge sits on the M4 pitch so that
 # the macro pins land on tracks
+# a channel holds four macros' bank registers and hold buffers at about a third of its rows, and
+# each of its rows ends in tap cells; every 5 um taken from a channel widens the field, whose east
+# passage beside the keep-out is the layout's tightest place
 set strip 15.0
-set channel 15.0
+set channel 10.0
 set upper_y [expr {floor(($height - $macro_height) / 0.048) * 0.048}]
 set lower_y [expr {$upper_y - $macro_height}]
 
 # stacks in order from the west strip and from the east edge, each with the gap to the one
 # before it: a channel between stacks that face each other, none where two stand back to back
-set west_stacks [list W1 0 W2 $channel]
+set west_stacks [list W1 0 W2 0]
 set east_stacks [list E7 0 E6 $channel E5 0 E4 $channel E3 0 E2 $channel E1 0]
 set stack_x [dict create]
 set x $strip
@@ -72,10 +75,11 @@ set pin_side [dict create]
 lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] m4_origin m4_count m4_step
 
 # stack, upper macro, lower macro: bank, third, orientation
-# R0 has the pins on the west edge and MY on the east; E1 faces the field
+# R0 has the pins on the west edge and MY on the east; W1 faces the west strip, and W2 and E1
+# face the field
 set stacks {
-  W1 {C0 2 MY} {C0 0 MY}
-  W2 {C1 2 R0} {C0 1 R0}
+  W1 {C0 2 R0} {C0 0 R0}
+  W2 {C1 2 MY} {C0 1 MY}
   E1 {S0 2 R0} {S0 0 R0}
   E2 {S1 2 MY} {S0 1 MY}
   E3 {S1 1 R0} {S1 0 R0}
@@ -109,8 +113,8 @@ set field_east [dict get $stack_x E1]
 
 # bank registers
 # each macro's own registers (address, write data, read data) stay in the channel its pins
-# face, beside the macro; the macros of E1 face the field, and theirs take a 6 um strip at the
-# field's east edge, which leaves the rest of those rows to the last slice column
+# face, beside the macro; the macros of W2 and E1 face the field, and theirs take a 6 um strip
+# at the field's edge, which leaves the rest of those rows to the first and last slice columns
 set field_strip 6.0
 set channel_region [dict create]
 dict for {inst side} $pin_side {
@@ -122,6 +126,9 @@ dict for {inst side} $pin_side {
   } elseif {$side eq "west"} {
     set x2 [$box xMin]
     set x1 [expr {$x2 - [dbu $channel]}]
+  } elseif {abs([$box xMax] - [dbu $field_west]) < [dbu 1.0]} {
+    set x1 [$box xMax]
+    set x2 [expr {$x1 + [dbu $field_strip]}]
   } else {
     set x1 [$box xMax]
     set x2 [expr {$x1 + [dbu $channel]}]
@@ -167,10 +174,10 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     [dbu $guard_x1] [dbu $guard_y1] [dbu $guard_x2] [dbu $guard_y2]
 }
 
-# sliver between the west block and the halo
-# its rows, narrower than 14 um once the macro's row halo is taken, would get no taps
-set sliver [list $field_west $lower_y $guard_x1 $guard_y2]
-odb::dbBlockage_create $block {*}[lmap value $sliver {dbu $value}]
+# the field west of the halo must hold tapped rows
+if {$guard_x1 - $field_west < 14.5} {
+  utl::error FLW 907 [format "%.2f um between the west block and the halo, too narrow for tapped rows" [expr {$guard_x1 - $field_west}]]
+}
 
 # rows
 # rows are cut out of both areas, so that no tap, filler or cell can land there
@@ -202,7 +209,6 @@ proc cut_rows_over {x1 y1 x2 y2} {
   }
 }
 cut_rows_over $guard_x1 $guard_y1 $guard_x2 $guard_y2
-cut_rows_over {*}$sliver
 
 puts [format "keep-out %.2f %.2f to %.2f %.2f, halo %.1f; field %.2f to %.2f" \
   $keepout_x $keepout_y [expr {$keepout_x + 40}] [expr {$keepout_y + 40}] $halo $field_west $field_east]

@@ -16,10 +16,15 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $units}]
 set row_height [expr {double([$site getHeight]) / $units}]
 
-set core_area [expr {$area / $::env(FLOOR_UTILIZATION)}]
-set rows [expr {round(sqrt($core_area / $::env(FLOOR_ASPECT)) / $row_height)}]
+# the outline was fixed at RTL freeze from the frozen netlist's area; a later netlist keeps it
+if {[info exists ::env(FROZEN_OUTLINE)]} {
+  lassign $::env(FROZEN_OUTLINE) sites rows
+} else {
+  set core_area [expr {$area / $::env(FLOOR_UTILIZATION)}]
+  set rows [expr {round(sqrt($core_area / $::env(FLOOR_ASPECT)) / $row_height)}]
+  set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]
+}
 set height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $height / $site_width)}]
 set width [expr {$sites * $site_width}]
 
 # die and core are one rectangle

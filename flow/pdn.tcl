@@ -5,15 +5,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # keep-out
-# pdngen keeps to blockages, and the floorplan's cover M1 to M7; these close M8 and M9 over the
-# square while the grid is built and are removed after it, so the mesh has an opening there
+# the mesh runs on over the square, since the block's own wiring keeps to M1 to M7 there; only
+# a 10.8 um opening at its centre is reserved on M8 and M9 for the monitor's connections.
+# pdngen keeps to blockages, so one covers the opening while the grid is built and is
+# removed after it
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 foreach blockage [$block getObstructions] {
   if {[[$blockage getBBox] getTechLayer] eq [[ord::get_db_tech] findLayer M7]} {
     set box [$blockage getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set half [expr {round(5.4 * $units)}]
     foreach layer {M8 M9} {
       odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        [expr {$centre_x - $half}] [expr {$centre_y - $half}] [expr {$centre_x + $half}] [expr {$centre_y + $half}]
     }
   }
 }

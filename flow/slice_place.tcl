@@ -1,5 +1,5 @@
 # the flow sources hooks inside a proc, and the procs below share these
-global rows_at row_height taken bits span guard_low guard_high units lanes adders
+global rows_at row_height taken bits span guard_low guard_high guard_west guard_east height units lanes adders
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -225,13 +225,24 @@ set total_area [tcl::mathop::+ {*}[dict values $unit_area]]
 set sites_file [open $::env(RESULTS_DIR)/slice_sites.tsv w]
 puts $sites_file "instance\tx\ty\tcolumn_west\tcolumn_east"
 set placed 0
-set offset 0.0
+# a column that the keep-out cuts has only the rows above and below it, so the columns are
+# sized by row area, not by width, and every column has the same cell density
+proc rows_between {x1 x2} {
+  set cut [expr {max(0.0, min($x2, $::guard_east) - max($x1, $::guard_west))}]
+  return [expr {($x2 - $x1) * $::height - $cut * ($::guard_high - $::guard_low)}]
+}
+set field_rows [rows_between $field_west $field_east]
+set column_x2 $field_west
 foreach unit $columns {
   set kind [expr {$unit in $lanes ? "lane" : "adder"}]
-  set column_x1 [expr {$field_west + $offset}]
-  set column_width [expr {($field_east - $field_west) * [dict get $unit_area $unit] / $total_area}]
-  set column_x2 [expr {$column_x1 + $column_width}]
-  set offset [expr {$offset + $column_width}]
+  set column_x1 $column_x2
+  set want [expr {$field_rows * [dict get $unit_area $unit] / $total_area}]
+  set column_x2 $column_x1
+  while {$column_x2 < $field_east && [rows_between $column_x1 $column_x2] < $want} {
+    set column_x2 [expr {$column_x2 + 0.054}]
+  }
+  set column_x2 [expr {min($column_x2, $field_east)}]
+  set column_width [expr {$column_x2 - $column_x1}]
 
   # a slot of the column for each 384-bit register, one for bits above 383 (for a lane, the
   # east column of its ring), and one shared by the per-segment registers (12 bits, one for each

@@ -128,8 +128,8 @@ bad_full_loop:
 	$(call expect_failure,$(BAD_DIR)/full_loop,'batch 0. beat 0: got [0-9a-f]+ tlast 0. expected' 'BENCH FAIL full_loop')
 
 # floorplan check: a placed database with a cell in the keep-out, a port on the wrong side, a
-# macro whose pins face its neighbour and a broken scan chain, read against half the
-# synthesized netlist and with M8 allowed to signals
+# macro whose pins face its neighbour, a strap across the mesh opening and a broken scan chain,
+# read against half the synthesized netlist and with M8 allowed to signals
 BAD_FLOORPLAN_DB ?= $(PNR_RESULTS)/3_place.odb
 BAD_FLOORPLAN_NETLIST ?= $(PNR_RESULTS)/1_2_yosys.v
 
@@ -146,7 +146,7 @@ bad_floorplan:
 	$(call layout_check_run,$(BAD_DIR)/floorplan,flow/check_floorplan.tcl)
 	$(call expect_failure,$(BAD_DIR)/floorplan,'^utilization +FAIL' '^aspect +pass' '^keep-out +FAIL .* [1-9][0-9]* cells' \
 	  '^pin-sides +FAIL .*scan_out\[3\] \(west\)' '^macros +FAIL .*pins face 0.00 um' \
-	  '^scan-chains +FAIL .*chain 9 does not reach' '^layers +FAIL' 'floorplan check: 6 of 12 checks missed')
+	  '^scan-chains +FAIL .*chain 9 does not reach' '^layers +FAIL' '^grid-opening +FAIL .*M9' 'floorplan check: 7 of 12 checks missed')
 
 # slice check: one scripted register moved 20 um east, out of its column
 BAD_SLICE_DB ?= $(FLOW_LAST_DATABASE)

@@ -50,6 +50,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a supply strap across the opening reserved in the mesh over the keep-out
+set vdd [$block findNet VDD]
+set swire [odb::dbSWire_create $vdd ROUTED]
+set half [expr {round(10.0 * $units)}]
+odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M9] \
+  [expr {$centre_x - $half}] [expr {$centre_y - 800}] [expr {$centre_x + $half}] [expr {$centre_y + 800}] STRIPE
+puts "grid-opening: an M9 strap of VDD across the reserved opening"
+
 # chain 9 cut before its scan_out gate
 set gate_input [[$block findInst scan_out_gate_9] findITerm A]
 $gate_input disconnect
