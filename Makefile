@@ -81,32 +81,121 @@ layout_check: pnr-check
 slice_check: pnr-slice-check
 
 # hand-off views
-VIEWS_DIR := $(BUILD)/views
-FINAL = $(PNR_RESULTS)/6_final
-VIEW_SOURCES = $(FINAL).def $(FINAL).v $(FINAL).spef constraints/func.sdc constraints/flow.sdc scripts/views.tcl
+# The views are read from the final layout as it stands, which is never rebuilt from here, since
+# make signoff builds it first. VIEW_LAYOUT may name another layout's results, and VIEW_SPEF_ss
+# and VIEW_SPEF_ff parasitics to take in place of the extraction.
+VIEWS_DIR ?= $(BUILD)/views
+VIEW_RUN = $(VIEWS_DIR)/run
+VIEW_LAYOUT ?= $(PNR_RESULTS)/6_final
+VIEW_CORNERS := ss ff
+VIEW_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+VIEW_LIBS_ss := $(SS_LIBS)
+# the kit has a second SIMPLE RVT library at FF, dated 250407; the flow and sign-off read the older one
+VIEW_LIBS_ff := $(filter-out %_250407.lib.gz,$(FF_LIBS))
+VIEW_SPEF_ss ?= $(VIEWS_DIR)/mle_ss.spef
+VIEW_SPEF_ff ?= $(VIEWS_DIR)/mle_ff.spef
+STA ?= sta
+GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
-$(VIEWS_DIR)/inputs.sha: FORCE | final
-	$(call content_stamp,$(VIEW_SOURCES),$(OPENROAD) -version)
+# read-back limits
+# a driver without a load has no wire, so only loaded nets count against VIEW_UNANNOTATED
+VIEW_UNANNOTATED ?= 0
+# model against block, in ps at each port and check; the model is written by the router's timer
+# and read back in OpenSTA, whose delay calculation differs by up to 5 ps on the ready and valid
+# outputs behind the reset synchronizers
+VIEW_TOLERANCE ?= 8
+# the reset ports are bounded by set_max_delay from the port, with the clock latency ignored,
+# which no clocked arc of a model can carry; they are shown but not held to the tolerance
+VIEW_EXEMPT := rst_n axil_rst_n
 
-$(VIEWS_DIR)/mle.lef $(VIEWS_DIR)/mle_ss.lib $(VIEWS_DIR)/mle_ff.lib &: $(VIEWS_DIR)/inputs.sha
-	@mkdir -p $(VIEWS_DIR)/sdc
-	grep -v '^set_driving_cell' constraints/flow.sdc > $(VIEWS_DIR)/sdc/flow.sdc
-	cp constraints/func.sdc $(VIEWS_DIR)/sdc/func.sdc
-	for corner in SS FF; do \
-	  VIEW_CORNER=$$corner VIEW_DEF=$(FINAL).def VIEW_SPEF=$(FINAL).spef VIEW_OUT=$(VIEWS_DIR) \
-	  VIEW_SDC=$(VIEWS_DIR)/sdc/func.sdc VIEW_LIBS="$$(if [ $$corner = SS ]; then echo $(SS_LIBS); else echo $(FF_LIBS); fi)" \
-	  $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
-	  || { tail -n 20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	done
+# read-back commands, shared with the bad-input checks
+view_gds_check = $(GDS_PYTHON) scripts/views_gds.py $(1) --layer-table $(PLATFORM_DIR)/KLayout/asap7.lyp
+view_lef_check = VIEW_LEFS="$(VIEW_LEFS)" VIEW_ABSTRACT=$(1) VIEW_DEF=$(VIEW_LAYOUT).def \
+  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/views_lef.tcl
+view_spef_check = VIEW_LIBS="$(VIEW_LIBS_$(1))" VIEW_NETLIST=$(2) VIEW_TOP=mle VIEW_SPEF=$(3) \
+  VIEW_UNANNOTATED=$(VIEW_UNANNOTATED) $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/views_spef.tcl
+view_model = VIEW_CORNER=$(1) VIEW_LIBS="$(VIEW_LIBS_$(1))" VIEW_LEFS="$(VIEW_LEFS)" VIEW_NETLIST=$(2) VIEW_SPEF=$(3) \
+  VIEW_SDC=$(4) VIEW_MODEL=$(5) $(PNR_RUN) scripts/views_model.tcl
+view_block_figures = VIEW_LIBS="$(VIEW_LIBS_$(1))" VIEW_NETLIST=$(2) VIEW_SPEF=$(3) VIEW_SDC=$(4) VIEW_FIGURES=$(5) \
+  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/views_ports.tcl
+view_model_figures = VIEW_MODEL=$(1) VIEW_SDC=$(2) VIEW_FIGURES=$(3) $(STA) -no_init -no_splash -exit scripts/views_ports.tcl
+view_compare = $(PYTHON) scripts/views_compare.py $(1) $(2) --corner $(3) --tolerance $(VIEW_TOLERANCE) --exempt $(VIEW_EXEMPT)
 
-$(FINAL).gds: | final
-	$(PNR_MAKE) $@
+# $(call view_step,LOG,COMMAND) runs a read-back into LOG and shows its report without the
+# tools' own messages
+view_step = status=0; $(2) > $(1) 2>&1 || status=$$?; \
+  grep -Ev '^(\[(INFO|WARNING)|Warning|read |generated-by)' $(1) | tail -n 60 || true; exit $$status
 
-views: $(VIEWS_DIR)/mle.lef $(VIEWS_DIR)/mle_ss.lib $(VIEWS_DIR)/mle_ff.lib $(FINAL).gds
-	cp $(FINAL).gds $(VIEWS_DIR)/mle.gds
-	cp $(FINAL).v $(VIEWS_DIR)/mle.v
-	cp $(FINAL).spef $(VIEWS_DIR)/mle.spef
-	cp constraints/func.sdc constraints/flow.sdc constraints/shift.sdc $(VIEWS_DIR)/
+views: $(VIEW_RUN)/gds.ok $(VIEW_RUN)/lef.ok $(VIEWS_DIR)/mle_physical.v $(addprefix $(VIEWS_DIR)/sdc/,func.sdc shift.sdc flow.sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_RUN)/spef_$(corner).ok $(VIEW_RUN)/timing_$(corner).ok)
+
+$(VIEW_RUN)/layout.sha: FORCE
+	@test -f $(VIEW_LAYOUT).def || { echo "views: no final layout $(VIEW_LAYOUT).def; make final writes it"; exit 1; }
+	$(call content_stamp,$(VIEW_LAYOUT).def $(VIEW_LAYOUT).gds,$(PNR_EXE) -version)
+
+# GDS, as the flow merges it
+$(VIEWS_DIR)/mle.gds: $(VIEW_RUN)/layout.sha
+	cp $(VIEW_LAYOUT).gds $@
+
+$(VIEW_RUN)/gds.ok: $(VIEWS_DIR)/mle.gds scripts/views_gds.py
+	$(call view_step,$(VIEW_RUN)/gds.log,$(call view_gds_check,$<))
+	touch $@
+
+# abstract and netlists, with and without the physical-only cells
+$(VIEWS_DIR)/mle.lef $(VIEWS_DIR)/mle.v $(VIEWS_DIR)/mle_physical.v &: $(VIEW_RUN)/layout.sha scripts/views_layout.tcl
+	VIEW_LEFS="$(VIEW_LEFS)" VIEW_DEF=$(VIEW_LAYOUT).def VIEW_OUT=$(VIEWS_DIR) \
+	  $(PNR_RUN) scripts/views_layout.tcl > $(VIEW_RUN)/layout.log 2>&1 || { tail -n 20 $(VIEW_RUN)/layout.log; exit 1; }
+	grep '^physical-only' $(VIEW_RUN)/layout.log
+
+$(VIEW_RUN)/lef.ok: $(VIEWS_DIR)/mle.lef scripts/views_lef.tcl
+	$(call view_step,$(VIEW_RUN)/lef.log,$(call view_lef_check,$<))
+	touch $@
+
+# parasitics, one file for each corner from the platform's one set of RC rules
+$(VIEWS_DIR)/mle_%.spef: $(VIEW_RUN)/layout.sha scripts/views_extract.tcl
+	VIEW_LEFS="$(VIEW_LEFS)" VIEW_DEF=$(VIEW_LAYOUT).def VIEW_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_SPEF=$@ \
+	  $(PNR_RUN) scripts/views_extract.tcl > $(VIEW_RUN)/extract_$*.log 2>&1 || { \
+	  grep -E '^(\[ERROR|FAIL)' $(VIEW_RUN)/extract_$*.log; \
+	  echo "views: no SPEF at $*, so no timing model either; the faults are in $(VIEW_RUN)/extract_$*.log"; exit 1; }
+
+# the model's constraints: func mode without the port drivers, both clocks as they are
+$(VIEW_RUN)/sdc/flow.sdc: constraints/flow.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_RUN)/sdc/func.sdc: constraints/func.sdc $(VIEW_RUN)/sdc/flow.sdc
+	cp $< $@
+
+$(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# timing model and parasitics of each corner, each read back; the model is timed on a wrapper
+# and its port slacks are held to the block's own at the same corner
+define view_corner
+$(VIEWS_DIR)/mle_$(1).lib: $(VIEWS_DIR)/mle.v $(VIEW_SPEF_$(1)) $(VIEW_RUN)/sdc/func.sdc scripts/views_model.tcl
+	$$(call view_model,$(1),$(VIEWS_DIR)/mle.v,$(VIEW_SPEF_$(1)),$(VIEW_RUN)/sdc/func.sdc,$$@) \
+	  > $(VIEW_RUN)/model_$(1).log 2>&1 || { tail -n 20 $(VIEW_RUN)/model_$(1).log; exit 1; }
+
+$(VIEW_RUN)/block_$(1).tsv: $(VIEWS_DIR)/mle.v $(VIEW_SPEF_$(1)) $(VIEW_RUN)/sdc/func.sdc scripts/views_ports.tcl
+	$$(call view_block_figures,$(1),$(VIEWS_DIR)/mle.v,$(VIEW_SPEF_$(1)),$(VIEW_RUN)/sdc/func.sdc,$$@) \
+	  > $(VIEW_RUN)/block_$(1).log 2>&1 || { tail -n 20 $(VIEW_RUN)/block_$(1).log; exit 1; }
+
+$(VIEW_RUN)/model_$(1).tsv: $(VIEWS_DIR)/mle_$(1).lib $(VIEW_RUN)/sdc/func.sdc scripts/views_ports.tcl
+	$$(call view_model_figures,$$<,$(VIEW_RUN)/sdc/func.sdc,$$@) > $(VIEW_RUN)/model_$(1)_figures.log 2>&1 \
+	  || { tail -n 20 $(VIEW_RUN)/model_$(1)_figures.log; exit 1; }
+
+$(VIEW_RUN)/timing_$(1).ok: $(VIEW_RUN)/block_$(1).tsv $(VIEW_RUN)/model_$(1).tsv scripts/views_compare.py
+	$$(call view_compare,$(VIEW_RUN)/block_$(1).tsv,$(VIEW_RUN)/model_$(1).tsv,$(1)) | tee $(VIEW_RUN)/timing_$(1).log
+	touch $$@
+
+$(VIEW_RUN)/spef_$(1).ok: $(VIEW_SPEF_$(1)) $(VIEWS_DIR)/mle.v scripts/views_spef.tcl
+	$$(call view_step,$(VIEW_RUN)/spef_$(1).log,$$(call view_spef_check,$(1),$(VIEWS_DIR)/mle.v,$(VIEW_SPEF_$(1))))
+	touch $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
 
 # sign-off and the project's own checks
 SIGNOFF_CONFIG := signoff/mle.toml
@@ -121,11 +210,12 @@ early: $(SYNTH_NETLIST) $(FLOW_PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(or $(FLOW_PLACED_DEF),$(SYNTH_NETLIST)) --out $(BUILD)/signoff/early -j $(THREADS)
 
 # the layout is built to its GDS first; a final stage that fails on a listed miss still leaves the
-# DEF and GDS that the sign-off reads, and the sign-off judges them
+# DEF and GDS that the sign-off reads, and the sign-off judges them. The hand-off views and the
+# project's checks follow, each run to its end
 signoff:
 	-$(MAKE) --no-print-directory final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/mle -j $(THREADS)
-	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS)
+	$(MAKE) --no-print-directory -k views $(PROJECT_CHECKS)
 
 # the flow's own slack and router figures at the last stage it reached
 flow_gate:

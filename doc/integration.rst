@@ -10,21 +10,77 @@ plan.rst.
 Views
 -----
 
-The Makefile builds every view from a clean checkout.
+``make views`` writes the hand-off views of the final layout to ``build/views/`` and reads each one
+back. It takes the layout as it stands and never rebuilds it. ``make signoff`` runs it after the
+layout and the sign-off.
 
-=========  =====================================================================================
-View       Content
-=========  =====================================================================================
-GDS        Routed layout merged with the standard cells and the SRAM macros.
-LEF        Outline, pins, and obstructions on M1 to M9 except over the keep-out square.
-Liberty    Timing model of the block at SS (0.63 V, 100 C) and at FF, from the routed layout.
-Netlist    Final routed Verilog netlist with the scan chains stitched.
-SPEF       Parasitics extracted from the routed layout, for each corner.
-SDC        Constraints of the block in ``func`` and ``shift`` mode.
-=========  =====================================================================================
+================================  ==============================================================
+File                              Content
+================================  ==============================================================
+``mle.gds``                       routed layout as the flow merges it with the standard cells
+``mle.lef``                       outline, pins, and one obstruction over the whole outline on
+                                  each of M1 to M9
+``mle_ss.lib``, ``mle_ff.lib``    timing models in ``func`` mode at SS (0.63 V, 100 C) and FF
+                                  (0.77 V, 0 C)
+``mle_ss.spef``, ``mle_ff.spef``  parasitics of the routed layout
+``mle.v``                         final netlist without fill, tap and decap cells
+``mle_physical.v``                final netlist with every cell and the supply connections
+``sdc/``                          ``func.sdc``, ``shift.sdc`` and ``flow.sdc``
+================================  ==============================================================
 
-The SRAM macro has only a typical timing model. The block's Liberty views derate it as the sign-off
-does, and figures that depend on it are estimates.
+The kit has no layout of ``fakeram_256x128``, so its 18 placements are empty cells in the GDS, and
+the chip merges the SRAM's own layout. The abstract covers the keep-out square too, so the chip
+must cut the monitor's site out of it. The kit's RC rules hold one corner, and both SPEF files come
+from the same extraction.
+
+Each timing model is written from ``mle.v`` and the SPEF of its corner in a session of its own,
+because with both corners loaded the fast model takes the slow clock-to-output delays. The
+constraints are ``func.sdc`` without its ``set_driving_cell`` lines, since the model would
+otherwise count the clock port's driver into every arc, and both clocks keep their periods and
+edges. The arcs count from the edge at the block's clock port, so they include the insertion delay
+given below. Setup and hold arcs already hold the block's derates for on-chip variation. Clock to
+output arcs are written without them and must be derated at the chip like any cell. The bound of
+one clock period that the block puts on each reset port is a ``set_max_delay`` and is not in the
+model.
+
+=======  ========================================================================  ==============
+View     Read back with, and checked for                                           Limit
+=======  ========================================================================  ==============
+GDS      KLayout: top cell ``mle`` alone, shapes on M1 to M9 and V1 to V8, no      none missed
+         layer outside the kit's layer table, no shape on M1 to M7 in the
+         keep-out square, ``VDD`` and ``VSS`` labelled on M9 pins
+LEF      OpenROAD with the technology LEF: class and size, each signal pin's       exact
+         side and layer, the supply pins' M9 shapes, all against the DEF, and an
+         obstruction on every layer that has metal in the DEF
+Liberty  OpenSTA on a wrapper netlist: setup and hold slack at every port,         8 ps
+         against the block's own from ``mle.v``, the SPEF and the same SDC
+SPEF     OpenSTA, read onto ``mle.v``: loaded nets without full parasitics         0
+=======  ========================================================================  ==============
+
+Both sides of the timing comparison take the port delays from the edges at the clock ports, because
+the wrapper has no register to refer to. The limit allows for two timers: the model is written by
+the router's timer and read by OpenSTA, and their delay calculation differs by up to 5 ps on the
+ready and valid outputs behind the reset synchronizers. The reset ports are shown but not held to
+the limit. A driver without a load (an unread input, a spare tie cell, an unused adder output) has
+no wire, and is not counted in the SPEF check. ``make bad_inputs`` runs each read-back on a faulty
+copy of its view.
+
+On the layout of ``runs/route_3.rst`` the views are not complete. The extraction refuses the
+layout's shorts, so there is no SPEF and no timing model. The GDS check finds 48 shapes on M6 and
+92 on M7 in the keep-out square, where the router gave up, and the placement blockages on layer
+31/0, which is not in the kit's layer table. The abstract passes. The timing and SPEF read-backs
+were run on the parasitics of the sign-off's own extraction of the same layout:
+
+==================================  ===============  ===============
+Figure                              SS               FF
+==================================  ===============  ===============
+Largest model difference            4.9 ps           3.1 ps
+Loaded nets without parasitics      0 of 111,388     0 of 111,388
+Drivers without a load              89               89
+==================================  ===============  ===============
+
+None of these views is fit for the chip yet. The SRAM macro has only a typical timing model, which
+the models derate as the sign-off does, so figures that depend on it are estimates.
 
 ==============================  ========================================================
 Figure                          Value
@@ -37,9 +93,7 @@ Power at the workload           150.8 mW (typical corner)
 ==============================  ========================================================
 
 The figures come from the routed layout of ``runs/route_3.rst`` and its sign-off
-(``runs/signoff_2.rst``). That layout still has router violations and shorts, and routed wiring
-crosses the keep-out square where the router gave up, so none of these views is fit for the chip
-yet.
+(``runs/signoff_2.rst``).
 
 
 Pins

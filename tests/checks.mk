@@ -6,6 +6,7 @@ CHECKS_THREADS ?= 2
 BAD_DIR = $(CHECKS_DIR)/bad
 
 .PHONY: scan_check bad_inputs bad_scan bad_vt_share bad_flow_gate bad_reset4 bad_full_loop bad_floorplan bad_slice
+.PHONY: bad_views bad_view_gds bad_view_lef bad_view_lib bad_view_spef
 
 # $(call expect_failure,FOLDER,MESSAGES) passes only if the check run in FOLDER ended with a
 # non-zero status and its logs hold every one of the quoted extended regular expressions
@@ -164,7 +165,70 @@ bad_slice:
 	$(call expect_failure,$(BAD_DIR)/slice,'slice check: out of its column: ' \
 	  'slice check FAIL: .* 1 out of their columns. 0 missing')
 
-bad_inputs: bad_scan bad_vt_share bad_flow_gate bad_reset4 bad_full_loop bad_floorplan bad_slice
+# hand-off views: a faulty copy of each view, which its read-back must refuse. The GDS is the
+# flow's and the abstract is written from the final DEF. The timing model and the SPEF come from
+# the small design in tests/cases/views, because the layout's own exist only where its extraction
+# passes; BAD_VIEW_NETLIST, BAD_VIEW_SPEF, BAD_VIEW_SDC, BAD_VIEW_SHIFT and BAD_VIEW_DROP point
+# both checks at another design
+BAD_VIEW_GDS ?= $(VIEW_LAYOUT).gds
+BAD_VIEW_LEF ?= $(VIEWS_DIR)/mle.lef
+BAD_VIEW_NETLIST ?= tests/cases/views/mle.v
+BAD_VIEW_SPEF ?= tests/cases/views/mle.spef
+BAD_VIEW_SDC ?= tests/cases/views/mle.sdc
+BAD_VIEW_SHIFT ?= a
+BAD_VIEW_DROP ?= y
+
+bad_views: bad_view_gds bad_view_lef bad_view_lib bad_view_spef
+
+# GDS: top cell renamed, the VSS label off M9 and a square of M4 in the keep-out
+bad_view_gds:
+	rm -rf $(BAD_DIR)/view_gds && mkdir -p $(BAD_DIR)/view_gds
+	$(GDS_PYTHON) tests/bad/view_faults.py gds $(BAD_VIEW_GDS) $(BAD_DIR)/view_gds/faulty.gds
+	$(call run_status,$(BAD_DIR)/view_gds,$(call view_gds_check,$(BAD_DIR)/view_gds/faulty.gds))
+	$(call expect_failure,$(BAD_DIR)/view_gds,'^FAIL top cells are mle_old. not mle alone' \
+	  '^FAIL keep-out holds 1 shapes of M4' '^FAIL supply VSS has no labelled pin on M9' 'FAIL: GDS .* 4 of 4 checks missed')
+
+# abstract: scan_out[3] moved to the west edge, s_axil_rdata[0] gone and no obstruction on M7
+bad_view_lef: $(BAD_VIEW_LEF)
+	rm -rf $(BAD_DIR)/view_lef && mkdir -p $(BAD_DIR)/view_lef
+	$(PYTHON) tests/bad/view_faults.py lef $(BAD_VIEW_LEF) $(BAD_DIR)/view_lef/faulty.lef
+	$(call run_status,$(BAD_DIR)/view_lef,$(call view_lef_check,$(BAD_DIR)/view_lef/faulty.lef))
+	$(call expect_failure,$(BAD_DIR)/view_lef,'^signal pins: 406 in the abstract. 407 in the DEF' \
+	  '^FAIL pin s_axil_rdata\[0\] is missing' '^FAIL pin scan_out\[3\] on west M6. the DEF has it on east M6' \
+	  '^FAIL no obstruction on M7' '^FAIL: abstract ')
+
+# timing model: the setup of one input 60 ps later and the clock-to-output arcs of one output
+# gone; the model as written must pass first
+BAD_VIEW_LIB_DIR = $(BAD_DIR)/view_lib
+bad_view_lib:
+	rm -rf $(BAD_VIEW_LIB_DIR) && mkdir -p $(BAD_VIEW_LIB_DIR)
+	$(call view_model,ss,$(BAD_VIEW_NETLIST),$(BAD_VIEW_SPEF),$(BAD_VIEW_SDC),$(BAD_VIEW_LIB_DIR)/written.lib) \
+	  > $(BAD_VIEW_LIB_DIR)/written.txt 2>&1 || { tail -n 20 $(BAD_VIEW_LIB_DIR)/written.txt; exit 1; }
+	$(call view_block_figures,ss,$(BAD_VIEW_NETLIST),$(BAD_VIEW_SPEF),$(BAD_VIEW_SDC),$(BAD_VIEW_LIB_DIR)/block.tsv) \
+	  > $(BAD_VIEW_LIB_DIR)/block.txt 2>&1 || { tail -n 20 $(BAD_VIEW_LIB_DIR)/block.txt; exit 1; }
+	$(call view_model_figures,$(BAD_VIEW_LIB_DIR)/written.lib,$(BAD_VIEW_SDC),$(BAD_VIEW_LIB_DIR)/written.tsv) \
+	  > $(BAD_VIEW_LIB_DIR)/written_figures.txt 2>&1 || { tail -n 20 $(BAD_VIEW_LIB_DIR)/written_figures.txt; exit 1; }
+	$(call view_compare,$(BAD_VIEW_LIB_DIR)/block.tsv,$(BAD_VIEW_LIB_DIR)/written.tsv,ss) | tail -n 1
+	$(PYTHON) tests/bad/view_faults.py lib $(BAD_VIEW_LIB_DIR)/written.lib $(BAD_VIEW_LIB_DIR)/faulty.lib \
+	  --shift '$(BAD_VIEW_SHIFT)' --drop '$(BAD_VIEW_DROP)'
+	$(call view_model_figures,$(BAD_VIEW_LIB_DIR)/faulty.lib,$(BAD_VIEW_SDC),$(BAD_VIEW_LIB_DIR)/faulty.tsv) \
+	  > $(BAD_VIEW_LIB_DIR)/faulty_figures.txt 2>&1 || { tail -n 20 $(BAD_VIEW_LIB_DIR)/faulty_figures.txt; exit 1; }
+	$(call run_status,$(BAD_VIEW_LIB_DIR),$(call view_compare,$(BAD_VIEW_LIB_DIR)/block.tsv,$(BAD_VIEW_LIB_DIR)/faulty.tsv,ss))
+	$(call expect_failure,$(BAD_VIEW_LIB_DIR),'^FAIL [^ ]+ setup: block -?[0-9.]+. model -?[0-9.]+$$' \
+	  '^FAIL [^ ]+ setup: block -?[0-9.]+. model untimed' '^FAIL: timing model ss')
+
+# SPEF: the second half of the nets cut off; the whole file must pass first
+bad_view_spef:
+	rm -rf $(BAD_DIR)/view_spef && mkdir -p $(BAD_DIR)/view_spef
+	$(call view_spef_check,ss,$(BAD_VIEW_NETLIST),$(BAD_VIEW_SPEF)) > $(BAD_DIR)/view_spef/whole.txt 2>&1 \
+	  || { tail -n 20 $(BAD_DIR)/view_spef/whole.txt; exit 1; }
+	tail -n 1 $(BAD_DIR)/view_spef/whole.txt
+	$(PYTHON) tests/bad/view_faults.py spef $(BAD_VIEW_SPEF) $(BAD_DIR)/view_spef/truncated.spef
+	$(call run_status,$(BAD_DIR)/view_spef,$(call view_spef_check,ss,$(BAD_VIEW_NETLIST),$(BAD_DIR)/view_spef/truncated.spef))
+	$(call expect_failure,$(BAD_DIR)/view_spef,'^drivers without parasitics: [1-9]' \
+	  '^FAIL: SPEF .* [1-9][0-9]* loaded nets without full parasitics')
+
+bad_inputs: bad_scan bad_vt_share bad_flow_gate bad_reset4 bad_full_loop bad_floorplan bad_slice bad_views
 
 # feed points of the IR-drop analysis on the M9 straps of the final layout
 POWER_SOURCES_DEF ?= $(PNR_RESULTS)/6_final.def
