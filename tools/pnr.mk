@@ -27,9 +27,10 @@ PNR_RUN = $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit
 # detailed routing stops after PNR_ROUTE_SECONDS with the violations it has left, so that a
 # congested layout still reaches fill, the final database and the GDS
 PNR_ROUTE_SECONDS ?= 2400
-PNR_MAKE += DETAILED_ROUTE_ARGS="-droute_time_limit $(PNR_ROUTE_SECONDS) -drc_report_iter_step 5 -verbose 1"
+PNR_ROUTE_ARGS = -droute_time_limit $(PNR_ROUTE_SECONDS) -drc_report_iter_step 5 -verbose 1
+PNR_MAKE += DETAILED_ROUTE_ARGS="$(PNR_ROUTE_ARGS)"
 
-PNR_HOOKS_FLOORPLAN = $(addprefix $(PNR_FLOW)/,config.mk outline.tcl floorplan.tcl scan_swap.tcl pdn.tcl pdn_open.tcl)
+PNR_HOOKS_FLOORPLAN = $(addprefix $(PNR_FLOW)/,outline.tcl floorplan.tcl scan_swap.tcl pdn.tcl pdn_open.tcl)
 PNR_HOOKS_PLACE = $(addprefix $(PNR_FLOW)/,slice_place.tcl place_post.tcl scan_stitch.tcl place_repair.tcl)
 PNR_HOOKS_CTS = $(addprefix $(PNR_FLOW)/,cts_pre.tcl cts_post.tcl)
 PNR_HOOKS_GRT = $(addprefix $(PNR_FLOW)/,global_route.tcl grt_post.tcl route_demand.tcl)
@@ -43,35 +44,72 @@ pnr-grt: $(PNR_RESULTS)/5_1_grt.odb
 pnr-route: $(PNR_RESULTS)/5_route.odb
 pnr-finish: $(PNR_RESULTS)/6_final.odb
 
-$(PNR_RESULTS)/1_2_yosys.v: $(PNR_INPUT)
-	mkdir -p $(@D)
-	cp $< $@
+# stage stamps
+# a database depends on a stamp of what its stage reads, and the stamp is rewritten only when
+# that content changes, so a new file date reruns nothing. Databases repeat byte for byte at a
+# fixed thread count, so a stamp hashes the database of the stage before, and a rerun that
+# writes the same database stops there. Checkout paths are hashed relative to the checkout, so
+# that a checkout in another folder on the same build finds its stages built
+PNR_STAMPS = $(PNR_WORK)/stamps
+PNR_KIT = $(FLOW_HOME)/Makefile \
+  $(shell find $(FLOW_HOME)/scripts $(FLOW_HOME)/util $(FLOW_HOME)/platforms/asap7 -type f ! -name '*.pyc')
+pnr_stamp = $(call content_stamp,$(patsubst $(CURDIR)/%,%,$(1) $(PNR_STAMPS)/kit.sha $(PNR_CONFIG) $(PNR_SDC)), \
+  echo threads $(PNR_THREADS)$(if $(2),; $(2)))
 
-$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC)
-	mkdir -p $(@D)
-	cp $< $@
+$(PNR_STAMPS)/kit.sha: FORCE
+	$(call content_stamp,$(PNR_KIT),$(PNR_EXE) -version)
 
-$(PNR_RESULTS)/1_synth.odb: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_CONFIG)
+$(PNR_STAMPS)/1_synth.sha: $(PNR_INPUT) $(PNR_STAMPS)/kit.sha FORCE
+	$(call pnr_stamp,$(PNR_INPUT))
+
+$(PNR_STAMPS)/floorplan.sha: $(PNR_RESULTS)/1_synth.odb $(PNR_STAMPS)/kit.sha FORCE
+	$(call pnr_stamp,$(addprefix $(PNR_RESULTS)/1_synth,.odb .sdc) $(PNR_HOOKS_FLOORPLAN))
+
+$(PNR_STAMPS)/place.sha: $(PNR_RESULTS)/2_floorplan.odb $(PNR_STAMPS)/kit.sha FORCE
+	$(call pnr_stamp,$(addprefix $(PNR_RESULTS)/2_floorplan,.odb .sdc) $(PNR_HOOKS_PLACE))
+
+$(PNR_STAMPS)/cts.sha: $(PNR_RESULTS)/3_place.odb $(PNR_STAMPS)/kit.sha FORCE
+	$(call pnr_stamp,$(addprefix $(PNR_RESULTS)/3_place,.odb .sdc) $(PNR_HOOKS_CTS))
+
+$(PNR_STAMPS)/grt.sha: $(PNR_RESULTS)/4_cts.odb $(PNR_STAMPS)/kit.sha FORCE
+	$(call pnr_stamp,$(addprefix $(PNR_RESULTS)/4_cts,.odb .sdc) $(PNR_HOOKS_GRT))
+
+$(PNR_STAMPS)/route.sha: $(PNR_RESULTS)/5_1_grt.odb $(PNR_STAMPS)/kit.sha FORCE
+	$(call pnr_stamp,$(addprefix $(PNR_RESULTS)/5_1_grt,.odb .sdc),echo route $(PNR_ROUTE_ARGS))
+
+$(PNR_STAMPS)/finish.sha: $(PNR_RESULTS)/5_route.odb $(PNR_STAMPS)/kit.sha FORCE
+	$(call pnr_stamp,$(addprefix $(PNR_RESULTS)/5_route,.odb .sdc),klayout -v)
+
+# stages
+$(PNR_RESULTS)/1_2_yosys.v: $(PNR_STAMPS)/1_synth.sha
+	mkdir -p $(@D)
+	cp $(PNR_INPUT) $@
+
+$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_STAMPS)/1_synth.sha
+	mkdir -p $(@D)
+	cp $(PNR_SDC) $@
+
+$(PNR_RESULTS)/1_synth.odb: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
 	$(PNR_MAKE) do-1_synth
 
-$(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(PNR_HOOKS_FLOORPLAN)
+$(PNR_RESULTS)/2_floorplan.odb: $(PNR_STAMPS)/floorplan.sha
 	$(PNR_MAKE) do-floorplan
 
-$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/2_floorplan.odb $(PNR_HOOKS_PLACE)
+$(PNR_RESULTS)/3_place.odb: $(PNR_STAMPS)/place.sha
 	$(PNR_MAKE) do-place
 
-$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(PNR_HOOKS_CTS)
+$(PNR_RESULTS)/4_cts.odb: $(PNR_STAMPS)/cts.sha
 	$(PNR_MAKE) do-cts
 
-$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(PNR_HOOKS_GRT)
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_STAMPS)/grt.sha
 	$(PNR_MAKE) do-5_1_grt
 
-$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb
+$(PNR_RESULTS)/5_route.odb: $(PNR_STAMPS)/route.sha
 	$(PNR_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # the final report's extraction refuses a layout with shorts (RCX-0577) after the final database,
 # DEF and netlist are written; the GDS is then merged all the same and the stage still fails
-$(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_route.odb
+$(PNR_RESULTS)/6_final.odb: $(PNR_STAMPS)/finish.sha
 	status=0; $(PNR_MAKE) do-finish || status=$$?; \
 	  if [ -f $(PNR_RESULTS)/6_final.def ]; then $(PNR_MAKE) do-gds || status=1; fi; \
 	  exit $$status
