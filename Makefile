@@ -20,11 +20,12 @@ RTL_HEADERS := $(foreach folder,$(RTL_INCLUDES),$(wildcard $(folder)/*.vh $(fold
 # content stamps
 # $(call content_stamp,FILES,COMMANDS) rewrites the target only when the files' contents or the
 # commands' output change, so that a stage behind it reruns on a real edit and never on a new
-# date alone
+# date alone. The lines are marked + so that make -n and -q write the stamp as well and judge
+# the stage behind it by content, not as always out of date
 define content_stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(1)); $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+@mkdir -p $(@D)
+	+@{ sha256sum $(sort $(1)); $(2); } > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 .PHONY: FORCE

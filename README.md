@@ -83,8 +83,28 @@ From a clean checkout of commit dd061b7 with an empty home folder, `make test` t
 eight threads and ended "16 passed, 0 failed", with the final stage counted as the listed miss
 `flow_final`; the layout figures matched those of runs/route_3.rst exactly.
 
-`build` may be a link to a folder outside the checkout. Stages rerun when the content of their
-inputs changes.
+`build` may be a link to a folder outside the checkout. A stage reruns when the content of its
+inputs or its settings changes, never on file dates alone, so a fresh checkout or a `touch` of
+every file reruns nothing that is built.
+
+Every layout stage reads `flow/config.mk`, `constraints/flow.sdc`, the flow scripts and ASAP7 kit
+in `$FLOW_HOME`, the version of the place-and-route tool and the thread count (`PNR_THREADS`, from
+`THREADS`), since a result repeats only at a fixed thread count. A change to any of these reruns
+the whole layout. Each stage also reads the inputs below.
+
+| Stage | Target | Also reruns when this changes |
+|---|---|---|
+| netlist load | | the synthesized netlist in build/synth |
+| floorplan | `make floorplan` | the loaded netlist, or flow/outline.tcl, floorplan.tcl, scan_swap.tcl, pdn.tcl or pdn_open.tcl |
+| placement | `make place` | the floorplan, or flow/slice_place.tcl, place_post.tcl, scan_stitch.tcl or place_repair.tcl |
+| clock tree | `make cts` | the placement, or flow/cts_pre.tcl or cts_post.tcl |
+| global route | `make grt` | the clock tree, or flow/global_route.tcl, grt_post.tcl or route_demand.tcl |
+| detailed route | `make route` | the global route, or the router's time limit (`PNR_ROUTE_SECONDS`) |
+| final layout and GDS | `make final` | the detailed route, or the version of the GDS writer |
+
+A stage that is rerun and writes the same database as before does not rerun the stages after it,
+so an edit that changes no result (a comment in a hook, say) costs that one stage. tools/README.rst
+gives the details.
 
 ## Contents
 
