@@ -99,6 +99,10 @@ VIEW_SPEF_ff ?= $(VIEWS_DIR)/mle_ff.spef
 STA ?= sta
 GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
+# keep-out square and the mesh opening at its centre, in um, centred at (W/3, H/4) of the outline
+VIEW_KEEPOUT := 40
+VIEW_MESH_OPENING := 10.8
+
 # read-back limits
 # a driver without a load has no wire, so only loaded nets count against VIEW_UNANNOTATED
 VIEW_UNANNOTATED ?= 0
@@ -111,8 +115,9 @@ VIEW_TOLERANCE ?= 8
 VIEW_EXEMPT := rst_n axil_rst_n
 
 # read-back commands, shared with the bad-input checks
-view_gds_check = $(GDS_PYTHON) scripts/views_gds.py $(1) --layer-table $(PLATFORM_DIR)/KLayout/asap7.lyp
-view_lef_check = VIEW_LEFS="$(VIEW_LEFS)" VIEW_ABSTRACT=$(1) VIEW_DEF=$(VIEW_LAYOUT).def \
+view_gds_check = $(GDS_PYTHON) scripts/views_gds.py $(1) --layer-table $(PLATFORM_DIR)/KLayout/asap7.lyp --keep-out $(VIEW_KEEPOUT)
+view_keepout = VIEW_KEEPOUT=$(VIEW_KEEPOUT) VIEW_MESH_OPENING=$(VIEW_MESH_OPENING)
+view_lef_check = VIEW_LEFS="$(VIEW_LEFS)" VIEW_ABSTRACT=$(1) VIEW_DEF=$(VIEW_LAYOUT).def $(view_keepout) \
   $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/views_lef.tcl
 view_spef_check = VIEW_LIBS="$(VIEW_LIBS_$(1))" VIEW_NETLIST=$(2) VIEW_TOP=mle VIEW_SPEF=$(3) \
   VIEW_UNANNOTATED=$(VIEW_UNANNOTATED) $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/views_spef.tcl
@@ -143,13 +148,14 @@ $(VIEW_RUN)/gds.ok: $(VIEWS_DIR)/mle.gds scripts/views_gds.py
 	$(call view_step,$(VIEW_RUN)/gds.log,$(call view_gds_check,$<))
 	touch $@
 
-# abstract and netlists, with and without the physical-only cells
-$(VIEWS_DIR)/mle.lef $(VIEWS_DIR)/mle.v $(VIEWS_DIR)/mle_physical.v &: $(VIEW_RUN)/layout.sha scripts/views_layout.tcl
-	VIEW_LEFS="$(VIEW_LEFS)" VIEW_DEF=$(VIEW_LAYOUT).def VIEW_OUT=$(VIEWS_DIR) \
+# abstract and netlists, with and without the physical-only cells; the abstract is open over the
+# keep-out square on M1 to M7 and over the mesh opening on M8 and M9
+$(VIEWS_DIR)/mle.lef $(VIEWS_DIR)/mle.v $(VIEWS_DIR)/mle_physical.v &: $(VIEW_RUN)/layout.sha scripts/views_layout.tcl scripts/views_keepout.tcl
+	VIEW_LEFS="$(VIEW_LEFS)" VIEW_DEF=$(VIEW_LAYOUT).def VIEW_OUT=$(VIEWS_DIR) $(view_keepout) \
 	  $(PNR_RUN) scripts/views_layout.tcl > $(VIEW_RUN)/layout.log 2>&1 || { tail -n 20 $(VIEW_RUN)/layout.log; exit 1; }
-	grep '^physical-only' $(VIEW_RUN)/layout.log
+	grep -E '^(physical-only|obstruction)' $(VIEW_RUN)/layout.log
 
-$(VIEW_RUN)/lef.ok: $(VIEWS_DIR)/mle.lef scripts/views_lef.tcl
+$(VIEW_RUN)/lef.ok: $(VIEWS_DIR)/mle.lef scripts/views_lef.tcl scripts/views_keepout.tcl
 	$(call view_step,$(VIEW_RUN)/lef.log,$(call view_lef_check,$<))
 	touch $@
 

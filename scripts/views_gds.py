@@ -11,7 +11,6 @@ NUMBERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70,
            "V1": 21, "V2": 25, "V3": 35, "V4": 45, "V5": 55, "V6": 65, "V7": 75, "V8": 85}
 DRAWING, LABEL, PIN = 0, 2, 251
 DIE_AREA = (235, 0)
-KEEP_OUT = 40.0
 
 
 def main():
@@ -19,6 +18,7 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("--top", default="mle")
     parser.add_argument("--layer-table", required=True, help="the platform's KLayout layer properties")
+    parser.add_argument("--keep-out", type=float, required=True, help="side of the keep-out square, um")
     parser.add_argument("--supplies", nargs="+", default=["VDD", "VSS"])
     args = parser.parse_args()
 
@@ -78,8 +78,8 @@ def main():
         die = db.Region(top.begin_shapes_rec(die_index)).bbox().to_dtype(layout.dbu)
     width, height = die.width(), die.height()
     centre_x, centre_y = die.left + width / 3.0, die.bottom + height / 4.0
-    square = db.DBox(centre_x - KEEP_OUT / 2, centre_y - KEEP_OUT / 2,
-                     centre_x + KEEP_OUT / 2, centre_y + KEEP_OUT / 2)
+    half = args.keep_out / 2
+    square = db.DBox(centre_x - half, centre_y - half, centre_x + half, centre_y + half)
     print("die %.3f x %.3f um, keep-out x %.2f to %.2f, y %.2f to %.2f" % (
         width, height, square.left, square.right, square.bottom, square.top))
     inside = db.Region(square.to_itype(layout.dbu))

@@ -32,6 +32,55 @@ proc side {box width height} {
     return inside
 }
 
+# boxes as {x1 y1 x2 y2}
+proc box_text {box} {
+    lassign $box x1 y1 x2 y2
+    return "x [microns $x1] to [microns $x2], y [microns $y1] to [microns $y2]"
+}
+proc overlaps {box other} {
+    lassign $box x1 y1 x2 y2
+    lassign $other other_x1 other_y1 other_x2 other_y2
+    return [expr {$x1 < $other_x2 && $x2 > $other_x1 && $y1 < $other_y2 && $y2 > $other_y1}]
+}
+proc contains {box other} {
+    lassign $box x1 y1 x2 y2
+    lassign $other other_x1 other_y1 other_x2 other_y2
+    return [expr {$x1 <= $other_x1 && $y1 <= $other_y1 && $x2 >= $other_x2 && $y2 >= $other_y2}]
+}
+
+# area of a box that is outside a hole and under none of the given boxes
+proc uncovered {outline hole boxes} {
+    set xs {}
+    set ys {}
+    foreach box [concat [list $outline $hole] $boxes] {
+        lassign $box x1 y1 x2 y2
+        lappend xs $x1 $x2
+        lappend ys $y1 $y2
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    set area 0
+    foreach x1 [lrange $xs 0 end-1] x2 [lrange $xs 1 end] {
+        foreach y1 [lrange $ys 0 end-1] y2 [lrange $ys 1 end] {
+            set cell [list $x1 $y1 $x2 $y2]
+            if {![contains $outline $cell] || [contains $hole $cell]} {
+                continue
+            }
+            set covered 0
+            foreach box $boxes {
+                if {[contains $box $cell]} {
+                    set covered 1
+                    break
+                }
+            }
+            if {!$covered} {
+                incr area [expr {($x2 - $x1) * ($y2 - $y1)}]
+            }
+        }
+    }
+    return $area
+}
+
 # outline
 set abstract NULL
 foreach library [$db getLibs] {
@@ -179,30 +228,65 @@ set used [lsort -dictionary [lmap layer [dict keys $used] {
     expr {[[[$db getTech] findLayer $layer] getType] eq "ROUTING" ? $layer : [continue]}
 }]]
 
-# obstructions, and whether they close the keep-out square
-set keepout_x1 [expr {$width / 3 - 20 * $units}]
-set keepout_y1 [expr {$height / 4 - 20 * $units}]
-set keepout_x2 [expr {$keepout_x1 + 40 * $units}]
-set keepout_y2 [expr {$keepout_y1 + 40 * $units}]
+# obstructions
 set blocked {}
-set closed {}
 foreach box [$abstract getObstructions] {
     set layer [$box getTechLayer]
-    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
-        continue
-    }
-    dict set blocked [$layer getName] 1
-    if {[$box xMin] < $keepout_x2 && [$box xMax] > $keepout_x1 && [$box yMin] < $keepout_y2 && [$box yMax] > $keepout_y1} {
-        dict set closed [$layer getName] 1
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+        dict lappend blocked [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
-set blocked [lsort -dictionary [dict keys $blocked]]
 puts "metal in the DEF: $used"
-puts "obstructions: $blocked"
-puts "obstructions over the keep-out square: [lsort -dictionary [dict keys $closed]]"
+puts "obstructions: [lsort -dictionary [dict keys $blocked]]"
 foreach layer $used {
-    if {$layer ni $blocked} {
+    if {![dict exists $blocked $layer]} {
         fail "no obstruction on $layer, which the block uses"
+    }
+}
+
+# keep-out square and mesh opening
+source [file join [file dirname [info script]] views_keepout.tcl]
+lassign [keepout_boxes $block] square opening
+puts "keep-out square: [box_text $square]"
+puts "mesh opening: [box_text $opening]"
+
+# a blockage of the DEF over the square, for placement or on M1 to M7, must cover all of it
+set blockages [lmap blockage [$block getBlockages] {list placement [$blockage getBBox]}]
+foreach obstruction [$block getObstructions] {
+    set layer [[[$obstruction getBBox] getTechLayer] getName]
+    if {$layer in {M1 M2 M3 M4 M5 M6 M7}} {
+        lappend blockages [list $layer [$obstruction getBBox]]
+    }
+}
+foreach blockage $blockages {
+    lassign $blockage kind box
+    set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[overlaps $box $square]} {
+        puts "blockage of the DEF on the square: $kind, [box_text $box]"
+        if {![contains $box $square]} {
+            fail "the DEF's $kind blockage over the keep-out ([box_text $box]) leaves part of the square open"
+        }
+    }
+}
+
+# each layer open over its hole and obstructed over the rest of the outline
+puts "obstructions around the keep-out:"
+set outline [list 0 0 $width $height]
+set holes [keepout_holes $block]
+dict for {layer entry} $holes {
+    lassign $entry name hole
+    if {![dict exists $blocked $layer]} {
+        continue
+    }
+    set boxes [dict get $blocked $layer]
+    set over [llength [lmap box $boxes {expr {[overlaps $box $hole] ? 1 : [continue]}}]]
+    set open [format %.3f [expr {double([uncovered $outline $hole $boxes]) / $units / $units}]]
+    puts [format "  %-3s %2d rectangles, %d over the %s, %s um2 open outside it" $layer [llength $boxes] $over $name $open]
+    if {$over} {
+        fail "obstruction on $layer over the $name"
+    }
+    if {$open > 0} {
+        fail "$layer leaves $open um2 of the outline unobstructed outside the $name"
     }
 }
 

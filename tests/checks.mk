@@ -180,22 +180,32 @@ BAD_VIEW_DROP ?= y
 
 bad_views: bad_view_gds bad_view_lef bad_view_lib bad_view_spef
 
-# GDS: top cell renamed, the VSS label off M9 and a square of M4 in the keep-out
+# GDS: top cell renamed, the VSS label off M9, a square of M4 in the keep-out and the keep-out
+# drawn on 31/0, a layer outside the kit's table
 bad_view_gds:
 	rm -rf $(BAD_DIR)/view_gds && mkdir -p $(BAD_DIR)/view_gds
 	$(GDS_PYTHON) tests/bad/view_faults.py gds $(BAD_VIEW_GDS) $(BAD_DIR)/view_gds/faulty.gds
 	$(call run_status,$(BAD_DIR)/view_gds,$(call view_gds_check,$(BAD_DIR)/view_gds/faulty.gds))
 	$(call expect_failure,$(BAD_DIR)/view_gds,'^FAIL top cells are mle_old. not mle alone' \
-	  '^FAIL keep-out holds 1 shapes of M4' '^FAIL supply VSS has no labelled pin on M9' 'FAIL: GDS .* 4 of 4 checks missed')
+	  '^FAIL keep-out holds 1 shapes of M4' '^FAIL supply VSS has no labelled pin on M9' \
+	  '^FAIL layers outside the platform.s table: 31/0$$' 'FAIL: GDS .* 4 of 4 checks missed')
 
-# abstract: scan_out[3] moved to the west edge, s_axil_rdata[0] gone and no obstruction on M7
+# abstract: scan_out[3] moved to the west edge, s_axil_rdata[0] gone, no obstruction on M7 and none
+# on M5 east of the keep-out; then a copy closed over the keep-out square and the mesh opening on
+# every metal, as the abstract writer leaves it
 bad_view_lef: $(BAD_VIEW_LEF)
 	rm -rf $(BAD_DIR)/view_lef && mkdir -p $(BAD_DIR)/view_lef
 	$(PYTHON) tests/bad/view_faults.py lef $(BAD_VIEW_LEF) $(BAD_DIR)/view_lef/faulty.lef
 	$(call run_status,$(BAD_DIR)/view_lef,$(call view_lef_check,$(BAD_DIR)/view_lef/faulty.lef))
 	$(call expect_failure,$(BAD_DIR)/view_lef,'^signal pins: 406 in the abstract. 407 in the DEF' \
 	  '^FAIL pin s_axil_rdata\[0\] is missing' '^FAIL pin scan_out\[3\] on west M6. the DEF has it on east M6' \
-	  '^FAIL no obstruction on M7' '^FAIL: abstract ')
+	  '^FAIL no obstruction on M7' '^FAIL M5 leaves [0-9.]+ um2 of the outline unobstructed outside the square' \
+	  '^FAIL: abstract ')
+	$(PYTHON) tests/bad/view_faults.py closed $(BAD_VIEW_LEF) $(BAD_DIR)/view_lef/closed.lef
+	$(call run_status,$(BAD_DIR)/view_lef/closed,$(call view_lef_check,$(BAD_DIR)/view_lef/closed.lef))
+	$(call expect_failure,$(BAD_DIR)/view_lef/closed,'^FAIL obstruction on M1 over the square' \
+	  '^FAIL obstruction on M7 over the square' '^FAIL obstruction on M8 over the mesh opening' \
+	  '^FAIL obstruction on M9 over the mesh opening' '^FAIL: abstract .*. 9 faults')
 
 # timing model: the setup of one input 60 ps later and the clock-to-output arcs of one output
 # gone; the model as written must pass first

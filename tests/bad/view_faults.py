@@ -69,7 +69,8 @@ def faulty_lib(source, target, shift, drop):
 
 
 def faulty_lef(source, target):
-    """scan_out[3] on the west edge, s_axil_rdata[0] gone, and no obstruction on M7."""
+    """scan_out[3] on the west edge, s_axil_rdata[0] gone, no obstruction on M7 and none on M5 east
+    of the keep-out square."""
     output = []
     pin = None
     obstruction = None
@@ -96,6 +97,44 @@ def faulty_lef(source, target):
             if obstruction == "M7":
                 continue
         output.append(line)
+    # the piece east of the square is the one whose west edge lies furthest east
+    rectangles = [index for index, line in enumerate(output) if obstruction_layer(output, index) == "M5"]
+    del output[max(rectangles, key=lambda index: float(output[index].split()[1]))]
+    open(target, "w").write("\n".join(output))
+
+
+def obstruction_layer(lines, index):
+    """Layer of an obstruction rectangle on line index, or None for any other line."""
+    if lines[index].split()[:1] != ["RECT"]:
+        return None
+    layer = None
+    for line in reversed(lines[:index]):
+        words = line.split()
+        if words[:1] == ["LAYER"] and layer is None:
+            layer = words[1]
+        elif words[:1] in (["OBS"], ["PORT"]):
+            return layer if words == ["OBS"] else None
+    return None
+
+
+def closed_lef(source, target):
+    """Every metal obstruction back over the whole outline, square and mesh opening included."""
+    lines = open(source).read().split("\n")
+    metals = ["M%d" % level for level in range(1, 10)]
+    boxes = {}
+    for index in range(len(lines)):
+        layer = obstruction_layer(lines, index)
+        if layer in metals:
+            boxes.setdefault(layer, []).append([float(value) for value in lines[index].split()[1:5]])
+    output = []
+    for index, line in enumerate(lines):
+        layer = obstruction_layer(lines, index)
+        if layer in boxes:
+            corners = list(zip(*boxes.pop(layer)))
+            line = "     RECT  %g %g %g %g ;" % (min(corners[0]), min(corners[1]), max(corners[2]), max(corners[3]))
+        elif layer in metals:
+            continue
+        output.append(line)
     open(target, "w").write("\n".join(output))
 
 
@@ -113,7 +152,8 @@ def faulty_spef(source, target):
 
 
 def faulty_gds(source, target):
-    """Top cell renamed, the VSS label taken off M9 and a square of M4 in the keep-out."""
+    """Top cell renamed, the VSS label taken off M9, a square of M4 in the keep-out and the keep-out
+    drawn on 31/0, which is not in the kit's layer table."""
     import klayout.db as db
 
     layout = db.Layout()
@@ -128,12 +168,15 @@ def faulty_gds(source, target):
     centre = db.Point(die.left + die.width() // 3, die.bottom + die.height() // 4)
     half = int(0.5 / layout.dbu)
     top.shapes(layout.layer(40, 0)).insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+    half_square = int(20.0 / layout.dbu)
+    top.shapes(layout.layer(31, 0)).insert(db.Box(centre.x - half_square, centre.y - half_square,
+                                                  centre.x + half_square, centre.y + half_square))
     layout.write(target)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("view", choices=["gds", "lef", "lib", "spef"])
+    parser.add_argument("view", choices=["gds", "lef", "closed", "lib", "spef"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--shift", default="a", help="input whose setup moves")
@@ -143,6 +186,8 @@ def main():
         faulty_gds(args.source, args.target)
     elif args.view == "lef":
         faulty_lef(args.source, args.target)
+    elif args.view == "closed":
+        closed_lef(args.source, args.target)
     elif args.view == "lib":
         faulty_lib(args.source, args.target, args.shift, args.drop)
     else:
