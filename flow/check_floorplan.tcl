@@ -164,8 +164,8 @@ verdict pin-sides [expr {[llength $wrong] == 0}] "$counted ports[expr {[llength 
 set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 verdict clock-pin [expr {[$clock_box xMin] > $x2 + $halo}] [format "clk at x %.2f, east of the keep-out" [um [$clock_box xMin]]]
 
-# macros: two-high stacks flush with the north edge, pins on an edge that faces a channel of at
-# least 10 um or the field; the taps of its rows are checked below
+# macros: two-high stacks flush with the north edge, with up to 1 um between the two, pins on an
+# edge that faces a channel of at least 10 um or the field; the taps of its rows are checked below
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -180,7 +180,7 @@ foreach inst $macros {
     lappend problems "$name not fixed"
   }
   set from_top [expr {[$die yMax] - [$box yMax]}]
-  if {$from_top > 0.05 * $units && abs($from_top - [$box dy]) > 0.05 * $units} {
+  if {$from_top > 0.05 * $units && ($from_top < [$box dy] || $from_top > [$box dy] + 1.0 * $units)} {
     lappend problems "$name not in a stack at the north edge"
   }
   set pin_box [[$inst findITerm clk] getBBox]

@@ -52,7 +52,11 @@ set macro_height [expr {double([$macro_master getHeight]) / $units}]
 set strip 15.0
 set channel 10.0
 set upper_y [expr {floor(($height - $macro_height) / 0.048) * 0.048}]
-set lower_y [expr {$upper_y - $macro_height}]
+# the lower macro stands 20 M4 tracks below the upper one: its clock and enable pins sit at its
+# top edge and the upper macro's first read pin beside its supply pin at the bottom, and with the
+# two abutting the router left spacing faults at every seam
+set seam 0.96
+set lower_y [expr {$upper_y - $macro_height - $seam}]
 
 # stacks in order from the west strip and from the east edge, each with the gap to the one
 # before it: a channel between stacks that face each other, none where two stand back to back
@@ -210,6 +214,18 @@ proc cut_rows_over {x1 y1 x2 y2} {
 }
 cut_rows_over $guard_x1 $guard_y1 $guard_x2 $guard_y2
 
+# wires that pass the keep-out turn at the halo's corners, and the router's last faults sat
+# within 2 um of them; the placer keeps its cells out of a 4 um square at each corner so that
+# fewer pins crowd the turning wires. The squares are soft, since the end-cap taps of the rows
+# and some scripted registers stand in them
+set corner 4.0
+foreach {x y} [list $guard_x1 $guard_y1 $guard_x2 $guard_y1 $guard_x1 $guard_y2 $guard_x2 $guard_y2] {
+  set x1 [expr {$x == $guard_x1 ? $x - $corner : $x}]
+  set y1 [expr {$y == $guard_y1 ? $y - $corner : $y}]
+  set corner_blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu [expr {$x1 + $corner}]] [dbu [expr {$y1 + $corner}]]]
+  $corner_blockage setSoft
+}
+
 puts [format "keep-out %.2f %.2f to %.2f %.2f, halo %.1f; field %.2f to %.2f" \
   $keepout_x $keepout_y [expr {$keepout_x + 40}] [expr {$keepout_y + 40}] $halo $field_west $field_east]
 
@@ -225,13 +241,13 @@ proc port_order {pattern} {
   return [lsort -dictionary $names]
 }
 
-proc place_column {names x y} {
+proc place_column {names x y {pitch 0.288}} {
   set layers {M4 M6}
   set index 0
   foreach name $names {
     place_pin -pin_name $name -layer [lindex $layers [expr {$index % 2}]] \
       -location [list $x $y] -force_to_die_boundary
-    set y [expr {$y + 0.288}]
+    set y [expr {$y + $pitch}]
     incr index
   }
   return $y
@@ -242,8 +258,10 @@ set next_y [place_column $west_bus 0 1.0]
 set west_lite [port_order s_axil_*]
 place_column [concat $west_lite [port_order axil_*]] 0 [expr {$next_y + 2.0}]
 
+# the output pins stay in the south band, since E7 closes M4 at the east edge above it; at
+# 0.192 um each layer keeps a pitch of 0.384 um, 8 M4 and 6 M6 tracks
 set east_bus [concat [port_order m_axis_tdata*] {m_axis_tvalid m_axis_tready m_axis_tlast}]
-place_column $east_bus $width 1.0
+place_column $east_bus $width 1.0 0.192
 
 # scan ports at the heights of their chains' bands; chain 0 is the axil_clk chain
 set band [expr {$height / 15.0}]

@@ -182,12 +182,15 @@ set guard_high [expr {ceil($guard_high / $row_microns) * $row_microns}]
 set span [expr {$height - ($guard_high - $guard_low)}]
 
 # running sum of a lane
-# the 13 words of T form a ring of 16-row steps on the first rows above the keep-out, two
-# columns wide, folded so that each shift edge spans at most two steps and words 0, 10 and 11,
-# which the accumulator reads and writes, lie near its foot. Word 12 only meets the accumulator
-# and takes the lowest step
+# the 13 words of T form a ring of 16-row steps, two columns wide, folded so that each shift
+# edge spans at most two steps and words 0, 10 and 11, which the accumulator reads and writes,
+# lie near its foot. Word 12 only meets the accumulator and takes the lowest step. The ring
+# stands in the middle of the rows above the keep-out: the accumulator's dense logic gathers at
+# its foot, and at the keep-out's edge it crowded the wires that turn at the halo's corners
 set ring_order {12 0 11 1 10 2 9 3 8 4 7 5 6}
-set ring_foot [expr {round($guard_high * $units)}]
+set ring_rows [expr {16 * [llength $ring_order]}]
+set ring_foot_rows [expr {round(($guard_high + ($height - $guard_high - $ring_rows * $row_microns) / 2.0) / $row_microns)}]
+set ring_foot [expr {$ring_foot_rows * $row_height}]
 proc bit_y {bit} {
   set position [expr {($bit + 0.5) / $::bits * $::span}]
   if {$position >= $::guard_low} {
