@@ -4,7 +4,9 @@ Design review
 The plan was reviewed twice, each time by working concrete cases through it: area and pin counts
 against the floorplan, timing budgets, clock and power plans, and the design's own hazards. Only
 faults that could be shown with a failing case were kept. Findings R1 to R13 come from the first
-review, S1 to S5 from the second. The plan in plan.rst and interface.rst includes every fix.
+review, S1 to S5 from the second, T1 to T5 from the review of the revised floorplan (west stacks
+back to back, columns sized by row area, the supply mesh over the keep-out), and U1 to U4 from the
+review of the 10 um channels that followed it. The plan in plan.rst and interface.rst includes every fix.
 
 Bench runs are runs of ``tb/mle_tb.sv`` with the plusarg shown. R1 and R4 in the last column are
 the assertions in ``rtl/mle_sequencer.v``, active in every bench run. Flow runs are named by their
@@ -191,3 +193,88 @@ record in ``runs/``, and a record that does not exist yet is marked "to be run".
      - ``make layout_check`` (blockage and grid-opening tests of ``flow/check_floorplan.tcl``).
        Routing beside the keep-out in ``runs/route_1.rst`` and ``runs/route_2.rst``: the worst
        router conflicts are at the halo's corners.
+   * - T1
+     - The plan claimed that a mesh running on over the keep-out fixes the 4.35% VDD drop north of
+       the square. M9 straps reach those cells either way, VSS passes at the same place, and the
+       M8 and M9 level has only 1.0% of the budget, so the claim rests on no measurement.
+     - high
+     - The claim is withdrawn. The drop of the revised grid is measured by the sign-off, and the
+       plan states the measured figure: the drop north of the square is gone, and VDD now peaks at
+       4.63% at the SRAMs on the east edge, beyond the last VDD feed column.
+     - open, listed
+     - Sign-off ``ir`` on the released layout (``runs/signoff_3.rst``).
+   * - T2
+     - The plan put the stream output pins over stack E7, up to 170 um from their port registers
+       in the south band, against 79 ps left of the 285 ps output budget at 324 ps of insertion.
+     - high
+     - The pins already run from y 1.0 to 38.7 um beside the port registers (``flow/floorplan.tcl``).
+       The plan's text said otherwise and is corrected. The port budgets and the clock slew are
+       judged by the sign-off at SS and FF.
+     - fixed in the plan
+     - Sign-off ``slack`` (port budgets) and ``clocks`` in ``runs/signoff_3.rst``, both passed.
+   * - T3
+     - The mesh over the keep-out covers 93% of the square on M8 and M9, which leaves the monitor's
+       connections only the 10.8 um opening.
+     - medium
+     - The block's own wiring stays off M1 to M7 over the square. The mesh on M8 and M9 over it and
+       the reserved opening are stated to integration as part of the block's outline
+       (integration.rst), so the monitor's connections are planned against them.
+     - stated
+     - ``make layout_check`` (the grid-opening test holds M1 to M7 clear and the opening free).
+   * - T4
+     - The cell budget listed 5,516 hold buffers against the plan's own three or four buffers on
+       each of 2,484 SRAM input nets, and its measured parts summed to 111,207, not 105,260.
+     - medium
+     - The budget is recounted from the layout of the revised floorplan, by cell name, and the hold
+       need of the SRAM inputs is stated from the sign-off's FF hold figure, not estimated.
+     - fixed in the plan
+     - Cell budget in plan.rst from ``runs/floorplan_2.rst``. Sign-off hold at FF.
+   * - T5
+     - The density table counted the strips of W2 and E1 as column rows. Without them the columns
+       sit at 75%, and the relief needed to reach 60% is about 2,200 um2, more than one
+       add/subtract unit.
+     - medium
+     - The table is recounted on the columns' own rows. With the east channels at 10 um the field
+       grows by 15 um and the columns are planned at 62% of their rows; the layout routes with no
+       violation.
+     - fixed
+     - ``runs/floorplan_1.rst`` to ``runs/floorplan_5.rst`` (overflow by region), ``runs/route_4.rst``.
+   * - U1
+     - Over E1 and E2 every bus runs at its bit height on M6, the only east-west layer there. The
+       band of third 1 (bits 128 to 255, y 97.3 to 150.2 um) has about 767 tracks for about 900
+       wires, 117%, while y 35 to 72.9 over the east block carries only scan.
+     - high
+     - The global route moves wires off their bit heights where a band is full, so the overflow
+       over E1 is 453 tracks, not the 130 wires a band each, and detailed routing closes it. No
+       bits were moved. The cut is recounted by height band in the run record.
+     - measured
+     - ``runs/floorplan_5.rst`` and ``runs/route_4.rst`` (overflow over E1, router violations
+       by place).
+   * - U2
+     - The cell budget still rested on the first synthesis (95,600), and the reserve under
+       110,000 cells is 4.3%, not 13%. By the plan's three or four hold buffers on each SRAM
+       input at FF, 7,452 to 9,936 buffers would be needed.
+     - medium
+     - The budget is recounted from the frozen netlist and the routed layout of the revised
+       floorplan, by cell name, and the SRAM input hold need is taken from the sign-off's hold
+       figure at FF.
+     - fixed in the plan
+     - Cell budget in plan.rst from ``runs/route_4.rst``; sign-off hold at FF in
+       ``runs/signoff_3.rst``.
+   * - U3
+     - The read path's fifth cycle was kept "in reserve before RTL freeze", but the RTL is frozen
+       with READ_LATENCY = 4, and the channels moved the scratch banks 12.5 to 15 um east. The
+       longest read, from C3 in channel 3 to lane 0, is about 350 um.
+     - medium
+     - The reserve claim is removed. The stage slacks of the read path are taken from the
+       sign-off of the routed layout and entered in plan.rst.
+     - fixed in the plan
+     - Sign-off ``timing`` in ``runs/signoff_3.rst`` (bank read register to crossbar register).
+   * - U4
+     - The 131 stream output pins ran from y 1.0 to 38.4 um at 0.288 um on M4 and M6, so 12 of
+       them sat above the south band at the east edge, where E7 closes M4.
+     - low
+     - The output pins are placed at 0.192 um and end at y 26.2 um, inside the band, with 8 M4
+       and 6 M6 tracks between pins of one layer.
+     - fixed in the flow
+     - ``make layout_check`` (pin sides), ``runs/route_4.rst`` (no router fault at the east edge).

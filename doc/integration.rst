@@ -18,8 +18,8 @@ layout and the sign-off.
 File                              Content
 ================================  ==============================================================
 ``mle.gds``                       routed layout as the flow merges it with the standard cells
-``mle.lef``                       outline, pins, and one obstruction over the whole outline on
-                                  each of M1 to M9
+``mle.lef``                       outline, pins, and obstructions that leave the keep-out open
+                                  as given below
 ``mle_ss.lib``, ``mle_ff.lib``    timing models in ``func`` mode at SS (0.63 V, 100 C) and FF
                                   (0.77 V, 0 C)
 ``mle_ss.spef``, ``mle_ff.spef``  parasitics of the routed layout
@@ -29,9 +29,27 @@ File                              Content
 ================================  ==============================================================
 
 The kit has no layout of ``fakeram_256x128``, so its 18 placements are empty cells in the GDS, and
-the chip merges the SRAM's own layout. The abstract covers the keep-out square too, so the chip
-must cut the monitor's site out of it. The kit's RC rules hold one corner, and both SPEF files come
+the chip merges the SRAM's own layout. The kit's RC rules hold one corner, and both SPEF files come
 from the same extraction.
+
+The abstract obstructs the whole outline on each layer that the block uses, except at the keep-out:
+
+==========================  ======================================================================
+Layers                      Obstruction
+==========================  ======================================================================
+M1 to M7                    the outline less the 40 x 40 um keep-out square; the 2 um halo around
+                            the square is obstructed
+M8, M9                      the outline less the 10.8 um mesh opening at the square's centre,
+                            x 96.156 to 106.956 um and y 45.36 to 56.16 um
+Threshold-voltage implants  the whole outline
+==========================  ======================================================================
+
+The halo is obstructed because the chip reserved only the square. The halo is the block's own
+clearance, so the chip is offered the same site whatever halo the layout keeps, and the chip's
+wires in the square stay at least 2 um from the block's. The mesh runs over the rest of the square,
+so the monitor's supply and signals reach the chip's upper layers only through the opening. Both
+openings are placed by the keep-out's definition (centre at W/3, H/4 of the outline), because the
+final DEF keeps no routing blockage to take them from.
 
 Each timing model is written from ``mle.v`` and the SPEF of its corner in a session of its own,
 because with both corners loaded the fast model takes the slow clock-to-output delays. The
@@ -50,8 +68,11 @@ GDS      KLayout: top cell ``mle`` alone, shapes on M1 to M9 and V1 to V8, no   
          layer outside the kit's layer table, no shape on M1 to M7 in the
          keep-out square, ``VDD`` and ``VSS`` labelled on M9 pins
 LEF      OpenROAD with the technology LEF: class and size, each signal pin's       exact
-         side and layer, the supply pins' M9 shapes, all against the DEF, and an
-         obstruction on every layer that has metal in the DEF
+         side and layer, the supply pins' M9 shapes, all against the DEF, an
+         obstruction on every layer that has metal in the DEF, no obstruction
+         over the keep-out square on M1 to M7 or over the mesh opening on M8
+         and M9, the rest of the outline obstructed on each, and every
+         blockage of the DEF over the square covering all of it
 Liberty  OpenSTA on a wrapper netlist: setup and hold slack at every port,         8 ps
          against the block's own from ``mle.v``, the SPEF and the same SDC
 SPEF     OpenSTA, read onto ``mle.v``: loaded nets without full parasitics         0
@@ -65,36 +86,34 @@ the limit. A driver without a load (an unread input, a spare tie cell, an unused
 no wire, and is not counted in the SPEF check. ``make bad_inputs`` runs each read-back on a faulty
 copy of its view.
 
-On the layout of ``runs/route_3.rst`` the views are not complete. The extraction refuses the
-layout's shorts, so there is no SPEF and no timing model. The GDS check finds 48 shapes on M6 and
-92 on M7 in the keep-out square, where the router gave up, and the placement blockages on layer
-31/0, which is not in the kit's layer table. The abstract passes. The timing and SPEF read-backs
-were run on the parasitics of the sign-off's own extraction of the same layout:
+On the released layout (``runs/route_4.rst``) every view is built and every read-back passes:
 
 ==================================  ===============  ===============
 Figure                              SS               FF
 ==================================  ===============  ===============
-Largest model difference            4.9 ps           3.1 ps
-Loaded nets without parasitics      0 of 111,388     0 of 111,388
-Drivers without a load              89               89
+Largest model difference            5.1 ps           3.5 ps
+Ports compared                      405              405
+Loaded nets without parasitics      0                0
 ==================================  ===============  ===============
 
-None of these views is fit for the chip yet. The SRAM macro has only a typical timing model, which
-the models derate as the sign-off does, so figures that depend on it are estimates.
+The GDS has no shape on M1 to M7 in the keep-out square and no layer outside the kit's table, and
+the abstract leaves the square open on M1 to M7 and the mesh opening open on M8 and M9. The SRAM
+macro has only a typical timing model, which the models derate as the sign-off does, so figures that
+depend on it are estimates. The block is not signed off (the README lists the two open items), so
+the views are those of the best layout, not of a signed-off one.
 
 ==============================  ========================================================
 Figure                          Value
 ==============================  ========================================================
 Width x height                  304.67 x 203.04 um (fixed at RTL freeze)
-Cell count, routed              105,355 (fill, taps and end caps left out)
-Power at the workload           150.8 mW (typical corner)
-``clk`` insertion delay         332 ps at SS, 241 ps at TT, 191 ps at FF (mean)
-``axil_clk`` insertion delay    315 ps at SS, 233 ps at TT, 183 ps at FF (mean)
+Cell count, routed              107,260 (fill, taps and end caps left out)
+Power at the workload           146.2 mW (typical corner)
+``clk`` insertion delay         308 ps at SS, 226 ps at TT, 180 ps at FF (mean)
+``axil_clk`` insertion delay    308 ps at SS, 227 ps at TT, 179 ps at FF (mean)
 ==============================  ========================================================
 
-The figures come from the routed layout of ``runs/route_3.rst`` and its sign-off
-(``runs/signoff_2.rst``).
-
+The figures come from the released layout of ``runs/route_4.rst`` and its sign-off
+(``runs/signoff_3.rst``).
 
 Pins
 ----
@@ -162,20 +181,29 @@ A 40 x 40 um square centred at (W/3, H/4) from the block's south-west corner is 
 chip's thermal and supply monitor. At the frozen outline it spans x 81.56 to 121.56 um and
 y 30.76 to 70.76 um.
 
-The block has no cells and no fill in the square, and is to have no wiring of its own there on any
-layer, M1 to M9 (the first routed layout still has wires there, where the router gave up). Its
-placement blockage and its routing blockage on M1 to M7 extend 2 um around the square. The M8 and
-M9 mesh of the block stops at the square's edge, which leaves an opening through which the
-monitor's supply and signals can leave upwards. The LEF shows the square free of obstruction on
-every layer. The chip places the monitor in the square as an instance that overlaps the block's
-outline there, and connects it through the opening. The block's sign-off runs without the monitor.
+The block has no cells, no fill and no wiring of its own on M1 to M7 in the square. Its placement
+blockage and its routing blockage on M1 to M7 extend 2 um around the square, so the monitor's own
+shapes up to the square's edge keep their spacing to the block. The block's supply mesh on M8 and
+M9 runs on over the square, except for one opening reserved for the monitor's connections:
 
+==========================  ===================================================  ==========
+Opening                     Place (block coordinates)                            Layers
+==========================  ===================================================  ==========
+monitor connections         10.8 x 10.8 um at the square's centre,               M8, M9
+                            x 96.16 to 106.96 um, y 45.36 to 56.16 um
+==========================  ===================================================  ==========
+
+The monitor's supply and signals leave the square upwards through this opening, and the chip's
+wiring above M9 reaches them there. The chip places the monitor in the square as an instance that
+overlaps the block's outline, with its own wiring on M1 to M7 inside the square and through the
+opening on M8 and M9. The block's sign-off runs without the monitor.
 
 Power
 -----
 
 ``VDD`` and ``VSS`` are the M9 straps of the block's mesh, 1.6 um wide in pairs at a pitch of
-10.8 um, over M8 straps of the same width at 21.6 um. The block is signed off with its supply fed at
+10.8 um, over M8 straps of the same width at 21.6 um. The mesh runs on over the keep-out, except for
+the opening given above. The block is signed off with its supply fed at
 points 43.2 um apart in both directions, which stand for the crossings of the chip's top-level
 grid: the columns of each net lie on its M9 straps (``VDD`` at x = 25.2 + 43.2k um, ``VSS`` at
 x = 1.0 + 43.2k um) and the rows on its M8 straps, so every point is a crossing of the block's mesh.
@@ -191,9 +219,9 @@ any margin from it.
 ==============================  ===============
 Figure                          Value
 ==============================  ===============
-Block power at the workload     150.8 mW (typical corner)
-Static drop, ``VDD``            4.35% (over the 3% limit)
-Static drop, ``VSS``            2.61%
+Block power at the workload     146.2 mW (typical corner)
+Static drop, ``VDD``            4.63% (over the 3% limit, at the SRAMs of the east edge)
+Static drop, ``VSS``            2.02%
 ==============================  ===============
 
 

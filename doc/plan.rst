@@ -245,8 +245,8 @@ t + 4    operand register of the lane or adder       destination's column
 
 READ_LATENCY = 4 is one parameter, used by the sequencer, the crossbar and the generator, and
 reported in CONFIG. The requirement allows five cycles from a scratch read address to an operand
-register. The fifth is held in reserve for one transport register, to be added only if placed timing
-needs it before RTL freeze. The crossbar register is copied for each 64-bit segment of its column,
+register. The frozen RTL uses four, and the schedule is generated for four, so a fifth cycle would
+now mean a new schedule and a new freeze. The crossbar register is copied for each 64-bit segment of its column,
 each copy with its own clock gate, and the operand load enables are made in the crossbar one cycle
 after the capture.
 
@@ -482,22 +482,26 @@ Floorplan
 ---------
 
 The outline is a 1.5:1 rectangle, wider than tall, at 62% starting utilization (standard cells and
-macros over the core). The die and the core are the same rectangle. From the first synthesis at
-three lanes this gives 299.3 x 199.5 um (5,543 sites by 739 rows), as derived in the last section.
-The figure is fixed at RTL freeze from the frozen synthesis. Coordinates below are for the
-first-synthesis outline, with the origin at the south-west corner.
+macros over the core). The die and the core are the same rectangle, 304.67 x 203.04 um (5,642
+sites by 752 rows), fixed at RTL freeze from the frozen synthesis and derived in the last section.
+Coordinates below are for this outline, with the origin at the south-west corner.
 
-The macros stand in two-high stacks of 168 um flush with the north edge, which leaves a south band
-of 31.5 um. A macro's pins are all on one long edge on M4 and its obstruction covers M1 to M4. A
-wire crosses a stack east-west only on M6 (M5 and M7 run north-south). Stacks therefore face each
-other pin to pin across a 15 um channel, which is placeable and tapped and holds the bank registers,
-the SRAM input hold buffers and the macros' last clock buffers. No stack can stand in the keep-out's
-columns, and the macros split into a west block and an east block either side of the compute field.
-Data moves west to east: stream input and coefficients, lanes, scratch, stream output.
+The macros stand in two-high stacks flush with the north edge, the lower macro 0.96 um below the
+upper one, which leaves a south band of 34.08 um. The gap gives the router room at the seam, where
+the lower macro's clock and enable pins and the upper macro's first read pin meet. A macro's pins are all on one long edge on M4 and its obstruction covers M1 to M4. A
+wire crosses a stack east-west only on M6 (M5 and M7 run north-south). Every macro's pins face a
+placeable area at least 10 um wide (a channel, the west strip or the field), which is tapped and
+holds the bank registers, the SRAM input hold buffers and the macros' last clock buffers. No stack
+can stand in the keep-out's columns, and the macros split into a west block and an east block
+either side of the compute field. Data moves west to east: stream input and coefficients, lanes,
+scratch, stream output.
 
-The keep-out's halo begins at x = W/3 - 22 = 77.8 um. Three stacks west of the field would end at
-80.16 um, which needs W >= 306.5 um, so the west block holds one stack pair (W1, W2) and the east
-block seven stacks. E1 stands alone with its pins facing the field, and E2 to E7 form three pairs.
+The keep-out's halo begins at x = W/3 - 22 = 79.56 um. The west block holds one back-to-back pair
+of stacks: W1 faces the west strip and W2 faces the field, so the west block needs no channel of its
+own and ends at 48.44 um, 31.1 um short of the halo. The east block holds seven stacks. E1 stands
+alone with its pins facing the field, and E2 to E7 form three pairs across channels 1 to 3 of
+10 um each (Channels). The field is 109.2 um wide, and its east passage between the halo and E1
+is 34.1 um.
 
 Regions
 ~~~~~~~
@@ -505,95 +509,121 @@ Regions
 ==============  ================  ==============  ===================================================
 Region          x (um)            y (um)          Contents
 ==============  ================  ==============  ===================================================
-West strip      0 to 15.0         0 to 199.5      stream-input and AXI4-Lite port registers, input
+West strip      0 to 15.0         0 to 203.04     stream-input and AXI4-Lite port registers, input
                                                   unit, register slave, counters, ``axil_clk``
-                                                  reset synchronizer
-West block      15.0 to 63.44     31.5 to 199.5   stacks W1 and W2 and channel A, bank C0 and the
-                                                  top third of C1
-Compute field   63.44 to 137.28   0 to 199.5      lane and add/subtract columns, crossbar registers,
-                                                  scratch write selection, the keep-out, E1's bank
-                                                  registers in its east 15 um
-East block      137.28 to 299.32  31.5 to 199.5   stacks E1 to E7 and channels 1 to 3, banks S0,
+                                                  reset synchronizer, W1's bank registers
+West block      15.0 to 48.44     34.1 to 203.04  stacks W1 and W2, back to back
+Compute field   48.44 to 157.63   0 to 203.04     lane and add/subtract columns, crossbar registers,
+                                                  scratch write selection, the keep-out, W2's bank
+                                                  registers in its west 6 um and E1's in its east
+                                                  6 um
+East block      157.63 to 304.67  34.1 to 203.04  stacks E1 to E7 and channels 1 to 3, banks S0,
                                                   S1, C2, C3 and the lower two thirds of C1, output
                                                   unit in channel 3
-South band      0 to 299.32       0 to 31.5       sequencer and schedule ROM below the field east of
-                                                  the keep-out, ``clk`` reset synchronizer, output
-                                                  port registers at the east end, bus bits 0 to 68,
-                                                  wiring that does not fit on M6
-Keep-out        79.77 to 119.77   29.88 to 69.88  reserved for the chip's monitor
-Blocked sliver  63.44 to 77.77    31.5 to 71.88   no cells
+South band      15.0 to 304.67    0 to 34.08      sequencer and schedule ROM, ``clk`` reset
+                                                  synchronizer, output port registers at the east
+                                                  end, wiring that does not fit on M6
+Keep-out        81.56 to 121.56   30.76 to 70.76  reserved for the chip's monitor
 ==============  ================  ==============  ===================================================
 
 Macros
 ~~~~~~
 
-Each upper macro spans y 115.5 to 199.5 and each lower macro y 31.5 to 115.5. Orientation R0 has the
-pins on the west edge and MY on the east edge. The bit range is the third of the bank word that the
-macro holds.
+Each upper macro spans y 119.04 to 203.04 and each lower macro y 34.08 to 118.08. Orientation R0 has
+the pins on the west edge and MY on the east edge. The bit range is the third of the bank word that
+the macro holds.
 
 =====  ================  ============  =====================  =====================
 Stack  x (um)            Pins face     Upper macro            Lower macro
 =====  ================  ============  =====================  =====================
-W1     15.00 to 31.72    channel A     C0 383:256, MY         C0 127:0, MY
-W2     46.72 to 63.44    channel A     C1 383:256, R0         C0 255:128, R0
-E1     137.28 to 154.00  field         S0 383:256, R0         S0 127:0, R0
-E2     154.00 to 170.72  channel 1     S1 383:256, MY         S0 255:128, MY
-E3     185.72 to 202.44  channel 1     S1 255:128, R0         S1 127:0, R0
-E4     202.44 to 219.16  channel 2     C1 255:128, MY         C1 127:0, MY
-E5     234.16 to 250.88  channel 2     C2 383:256, R0         C2 127:0, R0
-E6     250.88 to 267.60  channel 3     C3 383:256, MY         C2 255:128, MY
-E7     282.60 to 299.32  channel 3     C3 255:128, R0         C3 127:0, R0
+W1     15.00 to 31.72    west strip    C0 383:256, R0         C0 127:0, R0
+W2     31.72 to 48.44    field         C1 383:256, MY         C0 255:128, MY
+E1     157.63 to 174.35  field         S0 383:256, R0         S0 127:0, R0
+E2     174.35 to 191.07  channel 1     S1 383:256, MY         S0 255:128, MY
+E3     201.07 to 217.79  channel 1     S1 255:128, R0         S1 127:0, R0
+E4     217.79 to 234.51  channel 2     C1 255:128, MY         C1 127:0, MY
+E5     244.51 to 261.23  channel 2     C2 383:256, R0         C2 127:0, R0
+E6     261.23 to 277.95  channel 3     C3 383:256, MY         C2 255:128, MY
+E7     287.95 to 304.67  channel 3     C3 255:128, R0         C3 127:0, R0
 =====  ================  ============  =====================  =====================
 
-The channels are A (31.72 to 46.72), 1 (170.72 to 185.72), 2 (219.16 to 234.16) and 3 (267.60 to
-282.60). The scratch banks, which carry most operand traffic, stand next to the field, and E1 faces
-the add/subtract columns directly. The add/subtract units use nothing else, and coefficient reads are
-under a tenth of lane operands. The west block has room for four macros, so C1 is split between W2
-and E4, and its 14 control wires go to both channels.
-
-The 14.3 um sliver between W2 and the keep-out's halo is blocked for placement (Sizes and margins).
-E1's lower macro faces the halo across 15.5 um of placeable rows, which hold its bank registers,
-hold buffers and clock buffer like a channel.
+The channels are 1 (191.07 to 201.07), 2 (234.51 to 244.51) and 3 (277.95 to 287.95). The scratch
+banks, which carry most operand traffic, stand next to the field, and E1 faces the add/subtract
+columns directly. The west block has room for four macros, so C1 is split between W2 and E4, and its
+14 control wires go to both sides.
 
 Keep-out
 ~~~~~~~~
 
 The keep-out is the 40 x 40 um square centred at (W/3, H/4), reserved for the chip's thermal and
-supply monitor. Because the requirement exempts no layer, the block keeps every wire of its own, on
-M1 to M7, out of the square, and leaves the square open in the M8 and M9 mesh for the monitor's
-supply and signal connections. A placement blockage and a routing blockage on M1 to M7 cover the
-square and a 2 um halo around it, and the grid script leaves the square free of straps on every
-layer. Filler and metal fill are kept out of it too.
+supply monitor. The block keeps every wire of its own on M1 to M7 out of the square: a placement
+blockage and a routing blockage on M1 to M7 cover the square and a 2 um halo around it, and filler
+and metal fill are kept out of it too. The supply mesh on M8 and M9 runs on over the square, because
+a mesh that stops at its edges leaves the cells just north of it far from any strap. A 10.8 um
+square opening at the keep-out's centre is reserved on M8 and M9 for the monitor's own connections
+(integration.rst).
 
-Lane and add/subtract columns that meet the keep-out hold their bits in the rows above and below it.
-To keep the buses straight, every column uses the same bit-to-height map, which skips the rows of the
-square and its halo (y 27.8 to 72.1, rounded out to whole rows). Bits 0 to 68 sit below the skipped
-rows and bits 69 to 383 above them. Where a column's rows beside the keep-out are placeable they hold
-logic that is not scripted.
+Lane and add/subtract columns that meet the keep-out hold their bits in the rows above and below
+it. To keep the buses straight, every column uses the same bit-to-height map, which skips the rows
+of the square and its halo (y 28.6 to 72.9 um, rounded out to whole rows). Bits 0 to 68 sit below
+the skipped rows and bits 69 to 383 above them. A map that starts above the square, so that the band
+under it carries only wires that pass through, was tried and dropped: it packs the columns into the
+rows above the square and quadrupled the global route's overflow (``runs/floorplan_3.rst``).
 
 Bit slices
 ~~~~~~~~~~
 
 Each lane and each add/subtract unit is a vertical column. Bit i of its operand, sum and result
 registers sits at the i-th of 384 heights of the map above, and the read and write buses run
-east-west at the same heights. The add/subtract units take the two columns next to the scratch banks
-and the lanes the three columns to the west. Each column is as wide as its unit's share of the cell
-area, its crossbar registers included, which by the trial synthesis is about 13 um for a lane and
-17 um for an add/subtract unit. Control to a column is registered in that column and replicated for
-each 64-bit segment. A script places the scripted registers (lane ``a_q``, ``b_q``, ``t_q``,
-``r_q``, add/subtract ``a_q``, ``b_q``, ``s1_*``, ``s2_*``, ``r_q``) on their sites before global
-placement. The exception is the lane's sum ``t_q``, a delay line read at word 0 and written at
-words 10 and 11. Its words form a folded ring of 16-row steps on the first rows above the keep-out
-(words 12, 0, 11, 1, 10, 2, 9, 3, 8, 4, 7, 5, 6 from the bottom), so that every shift spans at most
-two steps, and the multiplier's ``product_q`` and the accumulator's ``head_q``, ``carry_q`` and
-``top_q`` are placed beside its lower half. The sequencer's start, go and operation registers of
-each unit sit at the middle height of its column. After detailed routing at least 95% of them lie
-within 2 um of their sites and none has left its column.
+east-west at the same heights. The add/subtract units take the two columns next to
+the scratch banks and the lanes the three columns to the west. The columns are sized by row area, so
+that each holds the same cell density: a column that the keep-out cuts is wider by the rows that the
+square takes from it. Control to a column is registered in that column and replicated for each
+64-bit segment. A script places the scripted registers (lane ``a_q``, ``b_q``, ``t_q``, ``r_q``,
+add/subtract ``a_q``, ``b_q``, ``s1_*``, ``s2_*``, ``r_q``) on their sites before global placement.
+The exception is the lane's sum ``t_q``, a delay line read at word 0 and written at words 10 and 11.
+Its words form a folded ring of 16-row steps in the middle of the rows above the keep-out (words 12,
+0, 11, 1, 10, 2, 9, 3, 8, 4, 7, 5, 6 from the bottom), so that every shift spans at most two steps,
+and the multiplier's ``product_q`` and the accumulator's ``head_q``, ``carry_q`` and ``top_q`` are
+placed beside its lower half. The accumulator's logic gathers there, away from the keep-out's
+corners, where the wires that pass the square turn. The sequencer's start, go and operation registers of each unit sit at the
+middle height of its column. After detailed routing at least 95% of them lie within 2 um of their
+sites and none has left its column.
 
-The bank registers of each macro are held in the channel its pins face by a region during global
-placement, and the regions are then released, because the legalizer keeps every later cell (clock,
-hold and repair buffers) out of a region's rows. The macros of E1 face the field, and theirs take a
-6 um strip at the field's east edge.
+The bank registers of each macro are held in the channel or strip its pins face by a region during
+global placement, and the regions are then released, because the legalizer keeps every later cell
+(clock, hold and repair buffers) out of a region's rows. The macros of W2 and E1 face the field, and
+theirs take a 6 um strip at the field's west and east edges.
+
+Region density
+~~~~~~~~~~~~~~
+
+The regions that hold columns are counted from the frozen netlist's unit areas (placed cell
+outlines before scan flops and repair): three lanes of 1,585 um2, two add/subtract units of
+1,776 um2, seven crossbar destinations of 314 um2, and 567 um2 of scratch write selection and
+crossbar control, 11,074 um2 in all. The columns have equal density by construction. The count
+leaves the 6 um strips of W2 and E1 to their bank registers (about 430 um2 in 2,016 um2 of rows), so
+the columns' own rows are those between x 54.4 and 151.6 um less the keep-out's rows, 17,785 um2.
+The last column gives the placement of the released layout (``runs/route_4.rst``), after its setup
+repair and before the clock tree, with the strips counted in the regions beside them.
+
+==================================  =============  =============  =======  ========  ========
+Region                              x (um)         y (um)         Rows     Planned   Placed
+==================================  =============  =============  =======  ========  ========
+field west of the keep-out          54.4 - 79.6    0 - 203.0      5,100    62%       64%
+field above the keep-out            79.6 - 123.6   72.9 - 203.0   5,726    62%       72%
+band under the keep-out             79.6 - 123.6   0 - 28.6       1,259    62%       31%
+field east of the keep-out          123.6 - 151.6  0 - 203.0      5,699    62%       68%
+strips of W2 and E1                 6 um each      34.1 - 203.0   2,016    21%       (in the above)
+south band under the east block     157.6 - 304.7  0 - 34.1       4,961    (none)    4%
+channels 1 to 3                     10 um each     34.1 - 203.0   4,516    (none)    32%
+==================================  =============  =============  =======  ========  ========
+
+The columns are planned at 62% of their rows before repair buffers, near the aim of 60%. The
+placer packs the rows above the keep-out tighter (72%), where the lanes' sums and multipliers stand,
+and leaves the band under it at 31%. The sequencer and the schedule ROM,
+which the earlier floorplans placed under E1, now stand in the field's south-east corner, and the
+south band under the east block holds little more than the output port registers.
 
 Pins
 ~~~~
@@ -608,8 +638,9 @@ South  ``clk``, ``rst_n``, between the keep-out and the east block          2   
 =====  ==================================================================  =====  ========
 
 Each bus is placed in bit order as one group. On the west edge the stream input sits beside the
-input unit and the AXI4-Lite group north of it. On the east edge the output pins sit over stack E7
-on M6 and in the south band. Each ``scan_out[k]`` sits at the height of its chain's band. The north
+input unit and the AXI4-Lite group north of it. On the east edge the output pins run from y 1.0 to
+26.2 um at 0.192 um, inside the south band beside the output port registers, because stack E7
+closes M4 at the edge above the band. Each ``scan_out[k]`` sits at the height of its chain's band. The north
 edge has no pins.
 
 Layers
@@ -625,7 +656,7 @@ Because east-west wiring crosses a stack only on M6, every stack boundary is cou
 tracks over the stack plus the south band. Over a stack, 168 um at the ASAP7 M6 pitch of 0.064 um
 gives 2,625 tracks. The M6 power straps come in pairs every 10.8 um, and each pair (two 0.288 um
 straps, 0.096 um apart, with spacing to signals) takes 12 tracks. Sixteen pairs take 192, and 2,433
-remain. The band, 31.5 um high, has 656 M4 and 492 M6 tracks. Less three M6 strap pairs (36 tracks)
+remain. The band, 35.0 um high, has 729 M4 and 547 M6 tracks. Less three M6 strap pairs (36 tracks)
 and a fifth kept for the band's own cells, 890 remain for through wiring. In the field beside the
 keep-out the cut is 155.5 um high (the height less the square and its halo), and M6 with M4 at half
 gives 3,870 tracks there after 15 strap pairs.
@@ -652,46 +683,40 @@ links run in the band.
      - M6 use
      - In the band
      - Band use
-   * - W1 (west strip to channel A)
-     - 15.0 to 31.7
-     - scan 16
-     - 16 of 2,433 (1%)
-     - host 144, link 24
-     - 168 of 890 (19%)
-   * - W2 (channel A to field)
-     - 46.7 to 63.4
-     - C0 315, C1 third 2 128, scan 16
-     - 459 (19%)
-     - C0 69, host 144, link 24, C0 and C1 control 28
-     - 265 (30%)
-   * - Field beside the keep-out, between lanes 1 and 2
-     - 77.8 to 121.8
+   * - West block (W1 and W2, back to back)
+     - 15.0 to 48.4
+     - C0 thirds 0 and 2 187, scan 16
+     - 203 of 2,433 (8%)
+     - C0 69, host 144, link 24, C0 control 14
+     - 251 of 890 (28%)
+   * - Field beside the keep-out, between lane 2 and add/subtract unit 0
+     - 79.6 to 123.6
      - read buses 2,304, write buses 768, host 144, link 24, control 28, scan 16 over the whole
        height (M6 and M4 at half)
      - 3,284 of 3,870 (85%)
      - counted with M6
      - (none)
    * - E1 and E2 (field to channel 1)
-     - 137.3 to 170.7
+     - 157.6 to 191.1
      - S0 third 1 128, S1 315, C1 thirds 0 and 1 187, C2 315, C3 315, S0 write third 1 128,
        S1 write 315, scan 16
      - 1,719 (71%)
      - S1, C1, C2, C3 and S1 write 345, host 144, control 84, output link 10
      - 583 (66%)
    * - E3 and E4 (channel 1 to channel 2)
-     - 185.7 to 219.2
+     - 201.1 to 234.5
      - C1 thirds 0 and 1 187, C2 315, C3 315, S1 to the output unit 315, scan 16
      - 1,148 (47%)
      - C1, C2, C3 and the output path 276, host 144, control 56, output link 10
      - 486 (55%)
    * - E5 and E6 (channel 2 to channel 3)
-     - 234.2 to 267.6
+     - 244.5 to 278.0
      - C2 third 1 128, C3 315, S1 to the output unit 315, scan 16
      - 774 (32%)
      - C3 and the output path 138, host 144, control 28, output link 10
      - 320 (36%)
    * - E7 (channel 3 to east edge)
-     - 282.6 to 299.3
+     - 288.0 to 304.7
      - ``m_axis_*`` 131, ``scan_out`` 16
      - 147 (6%)
      - counted with M6
@@ -703,22 +728,24 @@ leaves out M2 and takes M4 at half. Global routing checks every boundary, and it
 is recorded with the first full-size placement (``runs/place_1.rst``).
 
 The table gives the global route's use of each cut, upper part and band, in the first placement
-(``runs/place_1.rst``, cuts taken in the middle of a routing cell, which also counted local nets) and
-in the layout of the frozen netlist (``runs/route_2.rst``, cuts at routing-cell edges). Every cut is
-now inside its tracks, and the overflow left is inside the field (72,054 tracks).
+(``runs/place_1.rst``, cuts taken in the middle of a routing cell, which also counted local nets), in
+the layout of the frozen netlist on the earlier floorplan (``runs/route_2.rst``, cuts at routing-cell
+edges) and in the released layout (``runs/route_4.rst``). Every cut is inside its tracks on average.
+The overflow left in the released layout (1,540 tracks) lies over E1's west edge (717), where the
+buses from the east block leave M6, in the rows just above the keep-out (494) and in the passage
+east of it (307), and detailed routing closes it.
 
-==============================  ==================  ==================
-Boundary                        place_1             route_2
-==============================  ==================  ==================
-W1                              74% / 38%           30% / 9%
-W2                              159% / 64%          71% / 31%
-Field beside the keep-out       229% / 173%         54% / 84%
-E1 and E2                       176% / 154%         84% / 65%
-E3 and E4                       58% / 106%          42% / 44%
-E5 and E6                       34% / 48%           35% / 15%
-E7                              2% / 14%            1% / 7%
-==============================  ==================  ==================
-
+==============================  ==================  ==================  ==================
+Boundary                        place_1             route_2             route_4
+==============================  ==================  ==================  ==================
+W1                              74% / 38%           30% / 9%            20% / 12%
+W2                              159% / 64%          71% / 31%           (with W1)
+Field beside the keep-out       229% / 173%         54% / 84%           47% / 34%
+E1 and E2                       176% / 154%         84% / 65%           85% / 25%
+E3 and E4                       58% / 106%          42% / 44%           51% / 16%
+E5 and E6                       34% / 48%           35% / 15%           39% / 9%
+E7                              2% / 14%            1% / 7%             1% / 7%
+==============================  ==================  ==================  ==================
 
 Power grid
 ----------
@@ -737,8 +764,9 @@ M8     horizontal  mesh, straps over every second M6 pair                 1.6   
 M9     vertical    mesh, the block's supply pins                          1.6          10.8
 =====  ==========  =====================================================  ===========  ============
 
-The grid leaves the keep-out square open on every layer. M8 and M9 straps that would cross it stop
-at its edge and stay tied to the mesh on both sides.
+The grid leaves the keep-out square open on M1 to M7. M8 and M9 run on over it, except for the
+10.8 um opening reserved at its centre for the monitor's connections, where the straps stop at the
+opening's edge and stay tied to the mesh on both sides.
 
 The static drop limit is 3% of the supply on each net (VDD drop and VSS rise separately), at the
 power of the sustained workload with each SRAM at 2 mW. The sign-off takes it at the typical corner,
@@ -751,7 +779,7 @@ M9 and M8 mesh, feed point to M6             1.0%       not split out
 M6 and M5 straps with their vias             1.0%       not split out
 M2 and M1 rails with the cell vias           0.5%       not split out
 Reserve                                      0.5%
-Total per net                                3.0%       4.35% VDD, 2.61% VSS
+Total per net                                3.0%       4.63% VDD, 2.02% VSS
 ===========================================  =========  ===============
 
 The block is fed at points on its M9 straps at the chip grid's pitch of 43.2 um in both directions,
@@ -767,8 +795,11 @@ at least this densely and at these places (integration.rst).
 The mesh is dense because M9 has 0.4 ohm a square in the sign-off's rules. With 1.0 um straps at
 21.6 um and the VDD columns off-centre, the drop was 9.35% on VDD and 5.12% on VSS. Centred columns,
 1.6 um straps with M9 at 10.8 um, and rows on the M8 straps brought it to 4.35% and 2.61%
-(runs/signoff_2.rst). The worst points lie just north of the keep-out, where the mesh is open,
-beside the field's clock buffers.
+(runs/signoff_2.rst), with the worst points just north of the keep-out, where the mesh was open.
+With the mesh running on over the square, the released layout drops 4.63% on VDD and 2.02% on VSS
+(runs/signoff_3.rst). The worst VDD points are now the SRAMs at the east edge: the last VDD feed
+column stands at x = 284.4 um, 12 um short of stack E7's supply pins, while VSS has a column at
+303.4 um. The VDD drop misses the limit.
 
 Because the SRAM model has only a typical view, every figure that rests on its power or timing is an
 estimate.
@@ -791,16 +822,34 @@ insertion delay to the mean ``clk`` latency, and crossing paths need no bulk hol
 =============================================  ===================  ===============
 Item                                           Target               Measured
 =============================================  ===================  ===============
-``clk`` insertion delay                        about 250 ps         324 ps (SS), 240 ps (TT)
-skew at port registers                         within 30 ps         17.9 ps (SS)
-clock slew at every register and macro pin     <= 60 ps (typical)   71.6 ps, 34 of 21,351 pins over
-``axil_clk`` insertion against ``clk`` mean    within 30 ps         34 ps below (SS), 26 ps (TT)
+``clk`` insertion delay                        about 250 ps         308 ps (SS), 226 ps (TT), 180 ps (FF)
+skew at port registers                         within 30 ps         15.5 ps (SS)
+clock slew at every register and macro pin     <= 60 ps (typical)   42.8 ps worst, none over
+``axil_clk`` insertion against ``clk`` mean    within 30 ps         0.9 ps below (SS), 0.6 ps above (TT)
 =============================================  ===================  ===============
 
 The slew limit is checked at the typical corner, and the tree is built to meet it at SS. Flops and
 clock buffers are LVT. SLVT is used only on paths that need it, and its share stays within 32% of
 cells (6.8% at the first synthesis).
 
+
+Routed timing ECO
+-----------------
+
+The flow's repairs work on estimated wires, and the detailed routes come out longer in places. A
+stage on the routed layout (``flow/route_eco.tcl``, after detailed routing) extracts the routes and
+repairs slew, load, setup and hold against them, with 15 ps of setup and 2 ps of hold in hand for
+the sign-off's own extraction. The registers that the slice script fixed are freed so that it can
+size them, and fixed again after it. New cells and cells with a new footprint, place or pin net are
+legalized with every other cell held where it is, and only their nets, with every net that gained or
+lost a pin, are routed again.
+
+The stage is off in the released flow (``make final PNR_ECO=1`` runs it). On the released layout its
+repair closes setup and hold by the flow's own extraction, but the rerouted nets leave 10 to 40
+router faults beside the keep-out's halo, where the routes without the ECO have none. Rerouting only
+the nets with faults, and rerouting every net on the updated guides, were both tried and left more
+(``runs/route_4.rst``). The layout is therefore released without it, with the small misses that
+the sign-off lists.
 
 Sizes and margins
 -----------------
@@ -846,34 +895,36 @@ Core area                     60,561 um2            61,865 um2
 Width x height                301.43 x 200.88 um    304.67 x 203.04 um (5,642 sites, 752 rows)
 Die area                      60,551 um2            61,859.8 um2
 South band                    32.9 um               35.0 um
-Compute field width           76.0 um               79.2 um
-Strip between halo and E1     16.9 um               19.1 um
+Compute field width           76.0 um               109.2 um
+Strip between halo and E1     16.9 um               34.1 um
 ============================  ====================  ===============================
 
-The west block is 2 x 16.72 + 2 x 15 = 63.44 um wide and clears the halo for W >= 256.3 um. The east
-block, seven stacks and three channels, is 162.04 um wide. With a 15 um strip between the halo and
-E1 it needs W - 162.04 >= W/3 + 37, or W >= 298.6 um, which the frozen outline meets by 6.1 um.
-The field is W - 225.48 um wide.
+The west block is 15 + 2 x 16.72 = 48.44 um wide with its strip and clears the halo for W >= 211 um.
+The east block, seven stacks and three 10 um channels, is 147.04 um wide. With a 15 um strip between
+the halo and E1 it needs W - 147.04 >= W/3 + 37, or W >= 276.1 um, which the frozen outline meets by
+28.6 um. The field is W - 195.48 um wide, 109.2 um.
 
-Placeable area outside macros, keep-out, halo and sliver is about 31,900 um2, and the synthesized
-cells average about 38% over it. The field is about 12,200 um2 after the keep-out, its halo and the
-sliver. By the trial synthesis the lanes, add/subtract units and crossbar take about 9,000 um2 of
-cells, 74% of the field, so the placer spreads part of their unscripted logic beyond it. These
-densities are estimates. The frozen netlist puts about 9,700 um2 of lanes, add/subtract units and
-crossbar into a field of about 13,500 um2 (72%), and the global route of the first full layout overflows
-inside the field (``runs/route_1.rst``).
+Placeable area outside macros, keep-out and halo is about 34,700 um2, and the synthesized cells
+average about 38% over it. The columns' own rows in the field come to 17,785 um2 after the keep-out
+and its halo, and the lanes, add/subtract units and crossbar fill 62% of them (Region density).
+Before the west block stood back to back and the channels were narrowed, the field was 79.2 um wide
+with a blocked sliver beside the halo, and the same units filled 76% of it (``runs/route_3.rst``).
 
 Channels
 ~~~~~~~~
 
-A row beside a macro needs at least 14 um to get taps, and every cell must lie within 30 um of a
-tap. The channels and the west strip are 15 um, a small margin above that. The sliver between W2
-and the halo is 14.3 um wide. The bit map leaves it unused and its rows would be within 0.3 um of
-the tap limit, so it is blocked. A channel holds four macros' bank registers (up to about 1,070
-flops, about 385 um2 as ``SDFHx1``), their SRAM input hold buffers (up to about 1,900 ``HB1xp67``,
-about 110 um2) and four clock buffers, against 2,520 um2 of channel. The density of about 20% leaves
-room for the vertical wiring that moves bits from pin heights to bus heights (312 M5 and 234 M7
-tracks per channel, less straps). E1's strip holds the same for two macros.
+Every cell must lie within 30 um of a tap. Each row piece beside a macro ends in tap cells, which
+the flow uses as end caps, so a 10 um channel is tapped like a wider one (the floorplan check's
+taps test). A channel holds four macros' bank registers (up to about 1,070 flops, about 385 um2 as
+``SDFHx1``), their SRAM input hold buffers (up to about 1,900 ``HB1xp67``, about 110 um2) and four
+clock buffers, against 1,680 um2 of channel, about 30%. That leaves room for the vertical wiring that
+moves bits from pin heights to bus heights (208 M5 and 156 M7 tracks per channel, less straps, and
+M5 and M7 over the macros on either side). The strips of W2 and E1 at the field's edges and the west
+strip each hold the same for two macros.
+
+The channels were 15 um in the earlier floorplans. At 10 um each, the east block is 15 um narrower,
+the field's east passage beside the keep-out grows from 19.1 to 34.1 um, and the global route's
+overflow fell from 15,589 to 1,681 tracks (``runs/floorplan_5.rst``).
 
 Read latency
 ~~~~~~~~~~~~
@@ -881,17 +932,19 @@ Read latency
 =========================================  ===============================================  ==============
 Stage                                      Path                                             Slack (SS)
 =========================================  ===============================================  ==============
-address register to macro                  channel, under 20 um, 50 ps setup                to be measured
-macro to bank read register                218 ps clock to output (typical model), +10%     to be measured
-bank read register to crossbar register    up to about 300 um, from channel 3 to the        to be measured
-                                           westmost lane column (about 215 um east-west
+address register to macro                  channel, under 20 um, 50 ps setup                +168 ps
+macro to bank read register                218 ps clock to output (typical model), +10%     +371 ps
+bank read register to crossbar register    up to about 350 um, from channel 3 to the        +54 ps
+                                           westmost lane column (about 234 um east-west
                                            and the climb to bit height), through a
                                            6-to-1 select
-crossbar register to operand register      inside the column                                to be measured
+crossbar register to operand register      inside the column                                +25 ps
 =========================================  ===============================================  ==============
 
-The third stage is the long one, and its length is an estimate. The fifth cycle that the requirement
-allows is the reserve if placed timing cannot close it.
+The third stage is the long one: from channel 3 (x up to 288 um) to the westmost lane column
+(x from 54 um) it is about 350 um with the climb to bit height. The slacks are the worst endpoint of
+each stage at SS in the released layout (``runs/signoff_3.rst``); the last is on a lane's operand
+load enable, the operand data itself has 405 ps.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -912,21 +965,21 @@ Cell budget
 ~~~~~~~~~~~
 
 ================================================  ==================  ==========================
-Item                                              Estimate            Measured
+Item                                              Estimate            Measured (route_4)
 ================================================  ==================  ==========================
 Synthesized netlist (LANES = 3)                                       89,948 (frozen)
-SRAM input and scan shift hold buffers            about 14,000        5,516 in all
-Clock trees                                       about 1,000         443
-Timing repair                                     about 2,000         about 15,300
-Routed netlist                                    about 95,600        105,260
+Hold buffers, SRAM inputs and scan shift          about 7,500         6,637
+Clock trees, cloned clock gates and their         about 1,000         1,870
+enable buffers, SRAM clock buffers
+Scan enable tree                                                      995
+Timing and slew repair                            about 2,000         9,133
+Routed netlist                                    about 110,000       107,260
 ================================================  ==================  ==========================
 
 Each of the 18 macros has its own input registers, so the SRAM input nets are 18 times 128 write
-data, 8 address and 2 enable nets. Their pins need 50 ps of hold at every corner, which at FF takes
-three or four buffers per net. The HB delay cells are left free for this. The synthesized netlist
-has 21,000 registers. One sign-off run handles up to about 110,000 cells, and the plan keeps about
-13% in reserve. The measured figures come from the layout of ``runs/route_2.rst``: hold buffers
-from the tree and global-route stages, clock buffers with the SRAM clock buffers and the
-``axil_clk`` delay, and the buffers of placement and tree-stage repair. The routed netlist holds
-105,260 cells, less fill, taps and end caps. The clock figures are the sign-off's
-(``runs/signoff_1.rst``).
+data, 8 address and 2 enable nets, 2,484 in all. Their pins need 50 ps of hold at every corner. The
+layout has 6,637 hold buffers for these nets and the scan shift paths together, and hold is met at
+FF (``runs/signoff_3.rst``). The HB delay cells are left free for hold repair alone. One sign-off
+run handles up to about 110,000 cells, so the routed netlist keeps 2.5% in reserve. The measured
+figures count the cells of the released layout by name, less fill, taps and end caps. Repair
+removed 1,323 cells of the synthesized netlist, so the rows do not add up to the total.

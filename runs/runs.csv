@@ -21,3 +21,10 @@ place_repair,2026-12-26,f5ae6c5,route,-375,-324060,-54,71782,191264,104758,,setu
 route_3,2026-12-26,5c9a310,route,-336,-348122,-79,77223,257115,105355,,placement repair and the 1.6 um M8 and M9 mesh; placed wns -17.7 ps and tns -58 ps; slack and hold at the first global route before its repair; final stage fails on extraction; GDS merged
 ci_clean,2026-12-26,dd061b7,test,-336,-348122,-79,77223,257115,105355,,clean clone at eight threads with an empty home folder: make test 16 passed and 0 failed in 25 min; final counted as the listed miss flow_final; figures equal to route_3
 signoff_2,2026-12-26,dd061b7,signoff,-194,-46040,-8,,122649,89930,16466,whole sign-off on route_3 in both modes; SIGNOFF OPEN (21 passed, 7 open, none failed); setup at SS and hold at FF from the routed layout; drc is the sign-off's router-rule count; cells are the synthesized count and area the placed standard cells; IR 4.35% VDD 2.61% VSS
+floorplan_1,2026-12-26,ec52e2f+,grt,-656,-188891,-110,14450,,106273,,west stacks back to back (uncommitted variant of 4077b26 with 15 um channels); slack and hold at the first global route before its repair; placed wns -30.0 ps
+floorplan_2,2026-12-26,ec52e2f+,route,-475,-117203,-69,15589,10069,105783,,columns by row area and the mesh over the keep-out; detailed routing rested with unrouted nets; placed wns -49.7 ps
+floorplan_3,2026-12-26,ec52e2f+,grt,-400,-308395,-17,62096,,105479,,bits above the keep-out only; dropped
+floorplan_4,2026-12-26,ec52e2f+,grt,-395,-196043,-127,21946,,111103,,crossbar selects cut to the banks read (RTL reverted); dropped
+floorplan_5,2026-12-26,4077b26,route,-308,-138445,-49,1681,27,106726,,10 um channels; 27 router faults at the macro seams and the keep-out's corner; sign-off setup -232 ps at SS
+route_4,2026-12-26,15ab450,final,-369,-82417,-36,1540,0,107588,16326,released layout: macro seams gapped, output pins in the band, sum rings off the keep-out; slack and hold at the first global route before its repair (+11.2 and +10.1 after it); flow's extracted setup -10.7 ps and hold +3.3 ps at the final stage; final stage passes
+signoff_3,2026-12-26,15ab450,signoff,15,0,1,,0,89930,16326,whole sign-off on route_4 in both modes; every layout item passes but 20 slew pins at SS and the VDD drop (4.63%); the verdict FAIL came only from five pending rows with nothing under them, removed after the run; cells are the synthesized count and area the placed standard cells
