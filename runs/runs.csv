@@ -28,3 +28,4 @@ floorplan_4,2026-12-26,ec52e2f+,grt,-395,-196043,-127,21946,,111103,,crossbar se
 floorplan_5,2026-12-26,4077b26,route,-308,-138445,-49,1681,27,106726,,10 um channels; 27 router faults at the macro seams and the keep-out's corner; sign-off setup -232 ps at SS
 route_4,2026-12-26,15ab450,final,-369,-82417,-36,1540,0,107588,16326,released layout: macro seams gapped, output pins in the band, sum rings off the keep-out; slack and hold at the first global route before its repair (+11.2 and +10.1 after it); flow's extracted setup -10.7 ps and hold +3.3 ps at the final stage; final stage passes
 signoff_3,2026-12-26,15ab450,signoff,15,0,1,,0,89930,16326,whole sign-off on route_4 in both modes; every layout item passes but 20 slew pins at SS and the VDD drop (4.63%); the verdict FAIL came only from five pending rows with nothing under them, removed after the run; cells are the synthesized count and area the placed standard cells
+ci_clean,2026-12-26,53e46e3,test,-11,-11,3,1540,0,107588,,clean clone at eight threads with an empty home folder: make test 17 passed and 0 failed in 24 min; flow figures at the final stage equal to route_4

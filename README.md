@@ -85,9 +85,10 @@ tools that tools/README.rst lists with the step each one runs.
                      # views and the project's own checks (vt_share, reset4, layout_check,
                      # slice_check, scan_check, full_loop, bad_inputs)
 
-From a clean checkout of commit dd061b7 with an empty home folder, `make test` took 25 minutes on
-eight threads and ended "16 passed, 0 failed"; the layout figures matched those of the layout then
-current exactly.
+From a clean checkout of commit 53e46e3 with an empty home folder, `make test` took 24 minutes on
+eight threads and ended "17 passed, 0 failed"; the layout figures (final setup -10.7 ps and hold
++3.3 ps by the flow's extraction, overflow 1,540, 107,588 cells, 0 router violations) matched those
+of runs/route_4.rst exactly.
 
 `build` may be a link to a folder outside the checkout. A stage reruns when the content of its
 inputs or its settings changes, never on file dates alone, so a fresh checkout or a `touch` of
