@@ -69,6 +69,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 # the stock repair at this stage is replaced by grt_post.tcl, which buffers nothing
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -141,8 +141,17 @@ read_sdc $::env(FLOW_SDC)
 # the constraint stays out of flow.sdc, where func.sdc's case analysis would leave it matching nothing
 set_false_path -hold -from [get_ports scan_en]
 
+# slew and load repair on the built tree
+# the enables of the clock gates that the tree builder copies now run to every copy, and no
+# repair has seen those nets; on the routed layout their slews came out up to half again the
+# placement estimate, hence the margin
+estimate_parasitics -placement
+repair_design -slew_margin 30 -cap_margin 20
+
 # timing repair on the built tree, hold with the delay cells
 repair_timing_helper -setup
+# and again for the nets that setup repair rebuilt or buffered
+repair_design -slew_margin 30 -cap_margin 20
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing_helper -hold
 set_dont_use $::env(HOLD_CELLS)

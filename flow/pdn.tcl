@@ -33,7 +33,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 1.712 -pitch 21.6 -offset 1.356
 # the mesh carries only supply, and M9 has 0.4 ohm a square, so its straps are wide and dense
 # to keep the drop from the feed points small
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 0.849
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 0.849
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -47,8 +47,13 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros
-# a second set of M5 straps over each macro, tied to its M4 rails
+# a second set of M5 straps over each macro, tied to its M4 rails. Each SRAM draws several
+# milliamperes, more than the M6 straps carry sideways from the core's M7 straps, which miss
+# half of the macros; M7 straps of its own join its M6 straps to the M8 mesh above it
 define_pdn_grid -name macro -voltage_domains CORE -macro -default -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.38
+add_pdn_stripe -grid macro -layer M7 -width 0.288 -spacing 1.712 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid macro -layers {M4 M5}
 add_pdn_connect -grid macro -layers {M5 M6}
+add_pdn_connect -grid macro -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macro -layers {M7 M8} -cut_pitch 0.078
