@@ -30,19 +30,11 @@ PNR_ROUTE_SECONDS ?= 2400
 PNR_ROUTE_ARGS = -droute_time_limit $(PNR_ROUTE_SECONDS) -drc_report_iter_step 5 -verbose 1
 PNR_MAKE += DETAILED_ROUTE_ARGS="$(PNR_ROUTE_ARGS)"
 
-# the timing ECO on the detailed routes (flow/route_eco.tcl, with its repair settings from
-# eco.tcl) runs only with PNR_ECO=1: on the present layout its new routes leave router faults
-# beside the keep-out, which the routes without it do not have
-PNR_ECO ?= 0
-ifeq ($(PNR_ECO),1)
-PNR_MAKE += POST_DETAIL_ROUTE_TCL=$(PNR_FLOW)/route_eco.tcl ECO_SETTINGS_TCL=$(CURDIR)/tools/eco.tcl
-PNR_HOOKS_ROUTE = $(PNR_FLOW)/route_eco.tcl $(CURDIR)/tools/eco.tcl
-endif
-
 PNR_HOOKS_FLOORPLAN = $(addprefix $(PNR_FLOW)/,outline.tcl floorplan.tcl scan_swap.tcl pdn.tcl pdn_open.tcl)
 PNR_HOOKS_PLACE = $(addprefix $(PNR_FLOW)/,slice_place.tcl place_post.tcl scan_stitch.tcl place_repair.tcl)
 PNR_HOOKS_CTS = $(addprefix $(PNR_FLOW)/,cts_pre.tcl cts_post.tcl)
 PNR_HOOKS_GRT = $(addprefix $(PNR_FLOW)/,global_route.tcl grt_post.tcl route_demand.tcl)
+PNR_HOOKS_ROUTE = $(addprefix $(PNR_FLOW)/,route_eco.tcl)
 PNR_HOOKS_FINISH = $(addprefix $(PNR_FLOW)/,final_pre.tcl)
 
 .PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-finish pnr-check pnr-slice-check pnr-picture pnr-clean
@@ -85,7 +77,7 @@ $(PNR_STAMPS)/grt.sha: $(PNR_RESULTS)/4_cts.odb $(PNR_STAMPS)/kit.sha FORCE
 	$(call pnr_stamp,$(addprefix $(PNR_RESULTS)/4_cts,.odb .sdc) $(PNR_HOOKS_GRT))
 
 $(PNR_STAMPS)/route.sha: $(PNR_RESULTS)/5_1_grt.odb $(PNR_STAMPS)/kit.sha FORCE
-	$(call pnr_stamp,$(addprefix $(PNR_RESULTS)/5_1_grt,.odb .sdc) $(PNR_HOOKS_ROUTE),echo route $(PNR_ROUTE_ARGS) eco $(PNR_ECO))
+	$(call pnr_stamp,$(addprefix $(PNR_RESULTS)/5_1_grt,.odb .sdc) $(PNR_HOOKS_ROUTE),echo route $(PNR_ROUTE_ARGS))
 
 $(PNR_STAMPS)/finish.sha: $(PNR_RESULTS)/5_route.odb $(PNR_STAMPS)/kit.sha FORCE
 	$(call pnr_stamp,$(addprefix $(PNR_RESULTS)/5_route,.odb .sdc) $(PNR_HOOKS_FINISH),klayout -v)
