@@ -86,12 +86,12 @@ the limit. A driver without a load (an unread input, a spare tie cell, an unused
 no wire, and is not counted in the SPEF check. ``make bad_inputs`` runs each read-back on a faulty
 copy of its view.
 
-On the released layout (``runs/route_4.rst``) every view is built and every read-back passes:
+On the released layout (``runs/route_5.rst``) every view is built and every read-back passes:
 
 ==================================  ===============  ===============
 Figure                              SS               FF
 ==================================  ===============  ===============
-Largest model difference            5.1 ps           3.5 ps
+Largest model difference            6.1 ps           3.4 ps
 Ports compared                      405              405
 Loaded nets without parasitics      0                0
 ==================================  ===============  ===============
@@ -99,21 +99,20 @@ Loaded nets without parasitics      0                0
 The GDS has no shape on M1 to M7 in the keep-out square and no layer outside the kit's table, and
 the abstract leaves the square open on M1 to M7 and the mesh opening open on M8 and M9. The SRAM
 macro has only a typical timing model, which the models derate as the sign-off does, so figures that
-depend on it are estimates. The block is not signed off (the README lists the two open items), so
-the views are those of the best layout, not of a signed-off one.
+depend on it are estimates. The views are those of the signed-off layout.
 
 ==============================  ========================================================
 Figure                          Value
 ==============================  ========================================================
 Width x height                  304.67 x 203.04 um (fixed at RTL freeze)
-Cell count, routed              107,260 (fill, taps and end caps left out)
-Power at the workload           146.2 mW (typical corner)
-``clk`` insertion delay         308 ps at SS, 226 ps at TT, 180 ps at FF (mean)
-``axil_clk`` insertion delay    308 ps at SS, 227 ps at TT, 179 ps at FF (mean)
+Cell count, routed              107,518 (fill, taps and end caps left out)
+Power at the workload           145.2 mW (typical corner)
+``clk`` insertion delay         264 ps at SS, 199 ps at TT, 163 ps at FF (mean)
+``axil_clk`` insertion delay    249 ps at SS, 190 ps at TT, 158 ps at FF (mean)
 ==============================  ========================================================
 
-The figures come from the released layout of ``runs/route_4.rst`` and its sign-off
-(``runs/signoff_3.rst``).
+The figures come from the released layout of ``runs/route_5.rst`` and its sign-off
+(``runs/signoff_4.rst``).
 
 Pins
 ----
@@ -202,16 +201,18 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are the M9 straps of the block's mesh, 1.6 um wide in pairs at a pitch of
-10.8 um, over M8 straps of the same width at 21.6 um. The mesh runs on over the keep-out, except for
+10.8 um, over M8 straps of the same width at 10.8 um. The mesh runs on over the keep-out, except for
 the opening given above. The block is signed off with its supply fed at
 points 43.2 um apart in both directions, which stand for the crossings of the chip's top-level
 grid: the columns of each net lie on its M9 straps (``VDD`` at x = 25.2 + 43.2k um, ``VSS`` at
-x = 1.0 + 43.2k um) and the rows on its M8 straps, so every point is a crossing of the block's mesh.
+x = 1.0 + 43.2k um) and the rows on its M8 straps (``VDD`` at y = 14.2 + 43.2k um, ``VSS`` at
+y = 11.6 + 43.2k um), so every point is a crossing of the block's mesh.
 signoff/power_sources.toml lists them. The chip must feed the block at least at these points, or
 the block's drop figure does not hold.
 
 The block's static drop is at most 3% of the supply on each net, measured from those feed points,
-with each SRAM at 2 mW and the rest at the power of the sustained workload. Drops in a hierarchy
+with each SRAM at its Liberty power for the workload plus 2 mW (5.9 mW in all) and the rest at the
+power of the sustained workload. Drops in a hierarchy
 add. The chip's own grid, from its supply to the feed points, therefore needs a share of its own
 within the chip's total budget. The block's 3% is its whole share, and the chip must not count on
 any margin from it.
@@ -219,9 +220,9 @@ any margin from it.
 ==============================  ===============
 Figure                          Value
 ==============================  ===============
-Block power at the workload     146.2 mW (typical corner)
-Static drop, ``VDD``            4.63% (over the 3% limit, at the SRAMs of the east edge)
-Static drop, ``VSS``            2.02%
+Block power at the workload     145.2 mW (typical corner), 106.6 mW of it in the SRAMs
+Static drop, ``VDD``            2.26% (15.8 mV)
+Static drop, ``VSS``            1.51% (10.5 mV)
 ==============================  ===============
 
 

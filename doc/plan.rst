@@ -604,8 +604,9 @@ outlines before scan flops and repair): three lanes of 1,585 um2, two add/subtra
 crossbar control, 11,074 um2 in all. The columns have equal density by construction. The count
 leaves the 6 um strips of W2 and E1 to their bank registers (about 430 um2 in 2,016 um2 of rows), so
 the columns' own rows are those between x 54.4 and 151.6 um less the keep-out's rows, 17,785 um2.
-The last column gives the placement of the released layout (``runs/route_4.rst``), after its setup
-repair and before the clock tree, with the strips counted in the regions beside them.
+The last column gives the placement of ``runs/route_4.rst``, after its setup repair and before the
+clock tree, with the strips counted in the regions beside them. The released layout
+(``runs/route_5.rst``) keeps that floorplan and its placement settings, and was not recounted.
 
 ==================================  =============  =============  =======  ========  ========
 Region                              x (um)         y (um)         Rows     Planned   Placed
@@ -730,10 +731,12 @@ is recorded with the first full-size placement (``runs/place_1.rst``).
 The table gives the global route's use of each cut, upper part and band, in the first placement
 (``runs/place_1.rst``, cuts taken in the middle of a routing cell, which also counted local nets), in
 the layout of the frozen netlist on the earlier floorplan (``runs/route_2.rst``, cuts at routing-cell
-edges) and in the released layout (``runs/route_4.rst``). Every cut is inside its tracks on average.
-The overflow left in the released layout (1,540 tracks) lies over E1's west edge (717), where the
-buses from the east block leave M6, in the rows just above the keep-out (494) and in the passage
-east of it (307), and detailed routing closes it.
+edges) and in ``runs/route_4.rst``. Every cut is inside its tracks on average. The overflow of
+route_4 (1,540 tracks) lay over E1's west edge (717), where the buses from the east block leave M6,
+in the rows just above the keep-out (494) and in the passage east of it (307). The released layout
+(``runs/route_5.rst``) leaves 1,765, over E1's west edge (923), where the SRAMs' own M7 supply
+straps now close tracks too, above the keep-out (485) and east of it (343), and detailed routing
+closes it.
 
 ==============================  ==================  ==================  ==================
 Boundary                        place_1             route_2             route_4
@@ -760,7 +763,9 @@ M5     vertical    strap pairs, continued over every macro and tied to    0.12  
 M6     horizontal  strap pairs                                            0.288        10.8
 M7     vertical    narrow straps under every second M9 pair, which carry  0.288        21.6
                    the vias between M6 and M8 and nothing else
-M8     horizontal  mesh, straps over every second M6 pair                 1.6          21.6
+M7     vertical    strap pairs over every macro, from its M6 straps to    0.288        10.8
+                   the M8 mesh
+M8     horizontal  mesh, straps over every M6 pair                        1.6          10.8
 M9     vertical    mesh, the block's supply pins                          1.6          10.8
 =====  ==========  =====================================================  ===========  ============
 
@@ -779,7 +784,7 @@ M9 and M8 mesh, feed point to M6             1.0%       not split out
 M6 and M5 straps with their vias             1.0%       not split out
 M2 and M1 rails with the cell vias           0.5%       not split out
 Reserve                                      0.5%
-Total per net                                3.0%       4.63% VDD, 2.02% VSS
+Total per net                                3.0%       2.26% VDD, 1.51% VSS
 ===========================================  =========  ===============
 
 The block is fed at points on its M9 straps at the chip grid's pitch of 43.2 um in both directions,
@@ -788,7 +793,8 @@ only through the via arrays where the chip's top-level straps cross the block's 
 feeding whole straps would hide the drop along them. The chip's straps are laid over the block's
 mesh: the columns of each net stand on its M9 straps and the rows on its M8 straps, so every point is
 a crossing of the mesh. The pitch is a multiple of both strap pitches, and the columns and rows of
-each net are centred on the block (VDD columns at x = 25.2 + 43.2k um, VSS at 1.0 + 43.2k). Points
+each net are centred on the block (VDD columns at x = 25.2 + 43.2k um, VSS at 1.0 + 43.2k, VDD rows
+at y = 14.2 + 43.2k um, VSS at 11.6 + 43.2k). Points
 that would fall on the keep-out move to the nearest strap beside it. Integration must feed the block
 at least this densely and at these places (integration.rst).
 
@@ -796,10 +802,15 @@ The mesh is dense because M9 has 0.4 ohm a square in the sign-off's rules. With 
 21.6 um and the VDD columns off-centre, the drop was 9.35% on VDD and 5.12% on VSS. Centred columns,
 1.6 um straps with M9 at 10.8 um, and rows on the M8 straps brought it to 4.35% and 2.61%
 (runs/signoff_2.rst), with the worst points just north of the keep-out, where the mesh was open.
-With the mesh running on over the square, the released layout drops 4.63% on VDD and 2.02% on VSS
-(runs/signoff_3.rst). The worst VDD points are now the SRAMs at the east edge: the last VDD feed
-column stands at x = 284.4 um, 12 um short of stack E7's supply pins, while VSS has a column at
-303.4 um. The VDD drop misses the limit.
+With the mesh running on over the square, the drop was 4.63% on VDD and 2.02% on VSS
+(runs/signoff_3.rst), with the worst points at the SRAMs.
+
+The SRAMs draw most of the current. The sign-off takes each at its Liberty power for the workload
+plus the 2 mW of the limits, 5.9 mW in all, so 18 macros draw 107 mW of the block's 146 mW. The core
+M7 straps, every 21.6 um, miss half of the macros, which then drew their current sideways along
+M6. Each macro therefore has M7 strap pairs of its own at 10.8 um, and M8 runs over every M6 pair,
+which took the drop to 2.26% on VDD and 1.51% on VSS (runs/route_5.rst, runs/signoff_4.rst). The
+worst point on both nets is now a clock leaf buffer in the west part of the field.
 
 Because the SRAM model has only a typical view, every figure that rests on its power or timing is an
 estimate.
@@ -838,18 +849,18 @@ Routed timing ECO
 
 The flow's repairs work on estimated wires, and the detailed routes come out longer in places. A
 stage on the routed layout (``flow/route_eco.tcl``, after detailed routing) extracts the routes and
-repairs slew, load, setup and hold against them, with 15 ps of setup and 2 ps of hold in hand for
-the sign-off's own extraction. The registers that the slice script fixed are freed so that it can
-size them, and fixed again after it. New cells and cells with a new footprint, place or pin net are
-legalized with every other cell held where it is, and only their nets, with every net that gained or
-lost a pin, are routed again.
+moves every logic cell on a path with under 15 ps of setup to the low threshold voltage of its own
+footprint, together with the driver of every pin within 20 ps of the 320 ps slew limit. The 15 ps
+cover the sign-off's own extraction, whose via resistances differ from the platform's. A change of
+threshold keeps the footprint, the pins and every wire, so nothing is placed or routed again. A
+driver that is still over the slew limit takes the next drive strength; that cell alone is
+legalized, with every other held in place, and its nets alone are routed again. The stage stops
+with an error if any other cell changed its footprint, place or nets.
 
-The stage is off in the released flow (``make final PNR_ECO=1`` runs it). On the released layout its
-repair closes setup and hold by the flow's own extraction, but the rerouted nets leave 10 to 40
-router faults beside the keep-out's halo, where the routes without the ECO have none. Rerouting only
-the nets with faults, and rerouting every net on the updated guides, were both tried and left more
-(``runs/route_4.rst``). The layout is therefore released without it, with the small misses that
-the sign-off lists.
+An earlier form of the stage also added and resized cells for setup and hold, and routed a few
+hundred nets again. Every run of it left router faults beside the keep-out's halo, where the wires
+that pass the square turn (``runs/route_4.rst``). On the present layout the stage changes 261 cells
+and routes the nets of one again (``runs/route_5.rst``).
 
 Sizes and margins
 -----------------
@@ -943,7 +954,8 @@ crossbar register to operand register      inside the column                    
 
 The third stage is the long one: from channel 3 (x up to 288 um) to the westmost lane column
 (x from 54 um) it is about 350 um with the climb to bit height. The slacks are the worst endpoint of
-each stage at SS in the released layout (``runs/signoff_3.rst``); the last is on a lane's operand
+each stage at SS in ``runs/signoff_3.rst`` (route_4, before the supply straps and the routed ECO,
+not measured again on route_5); the last is on a lane's operand
 load enable, the operand data itself has 405 ps.
 
 Cycle budget
@@ -965,21 +977,21 @@ Cell budget
 ~~~~~~~~~~~
 
 ================================================  ==================  ==========================
-Item                                              Estimate            Measured (route_4)
+Item                                              Estimate            Measured (route_5)
 ================================================  ==================  ==========================
-Synthesized netlist (LANES = 3)                                       89,948 (frozen)
-Hold buffers, SRAM inputs and scan shift          about 7,500         6,637
-Clock trees, cloned clock gates and their         about 1,000         1,870
-enable buffers, SRAM clock buffers
-Scan enable tree                                                      995
-Timing and slew repair                            about 2,000         9,133
-Routed netlist                                    about 110,000       107,260
+Synthesized netlist (LANES = 3)                                       89,948 (frozen), 88,544 kept
+Hold buffers, SRAM inputs and scan shift          about 7,500         6,918
+Clock trees, clock-gate enable buffers, SRAM      about 1,000         808
+clock buffers
+Scan enable tree                                                      895
+Timing and slew repair (with cloned gates)        about 2,000         10,353
+Routed netlist                                    about 110,000       107,518
 ================================================  ==================  ==========================
 
 Each of the 18 macros has its own input registers, so the SRAM input nets are 18 times 128 write
 data, 8 address and 2 enable nets, 2,484 in all. Their pins need 50 ps of hold at every corner. The
-layout has 6,637 hold buffers for these nets and the scan shift paths together, and hold is met at
-FF (``runs/signoff_3.rst``). The HB delay cells are left free for hold repair alone. One sign-off
-run handles up to about 110,000 cells, so the routed netlist keeps 2.5% in reserve. The measured
-figures count the cells of the released layout by name, less fill, taps and end caps. Repair
-removed 1,323 cells of the synthesized netlist, so the rows do not add up to the total.
+layout has 6,918 hold buffers for these nets and the scan shift paths together, and hold is met at
+FF (``runs/signoff_4.rst``). The HB delay cells are left free for hold repair alone. One sign-off
+run handles up to about 110,000 cells, so the routed netlist keeps 2.3% in reserve. The measured
+figures count the cells of the released layout by name, less fill, taps and end caps, and the
+synthesized netlist's row gives the 88,544 of its cells that repair kept.

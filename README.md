@@ -8,16 +8,15 @@ three Montgomery lanes, targeted at 1.41 GHz (709 ps) at SS, 0.63 V, 100 C, with
 
 ![routed layout](doc/routed.png)
 
-The picture is the released layout (runs/route_4.rst): macros in two-high stacks along the north
+The picture is the released layout (runs/route_5.rst): macros in two-high stacks along the north
 edge, the west pair back to back, the compute field between the west and east blocks with the
 keep-out square a third of the way in and a quarter up, the south band below. The placed layout is
 in doc/placed.png.
 
-**The design is not signed off.** The released layout routes with no violation, and the whole
-sign-off passes setup and hold at SS, TT and FF in both modes, LVS, the router rules and the rule
-decks, but two checks stay open: 20 pins over the 320 ps slew limit at SS (worst 445 ps) and a
-static drop of 4.63% on VDD (limit 3%) at the SRAMs on the east edge. Both stand in
-signoff/pending with their causes. The RTL is frozen (commit 293c931).
+**The design is signed off.** The whole sign-off of the released layout ends SIGNOFF PASS, with
+every check passing in both modes at SS, TT and FF (runs/signoff_4.rst), and the project's own
+checks pass on it. The RTL is frozen (commit 293c931). signoff/pending lists one figure of the flow
+itself, the global-route overflow that detailed routing closes.
 
 ## Targets and results
 
@@ -27,41 +26,43 @@ signoff/pending with their causes. The RTL is frozen (commit 293c931).
 | Throughput | at most 190,000 / LANES = 63,333 cycles a loop step | 49,248 (workload, loop length 2); 52,076 (full loop) | testbench FIGURE lines |
 | Synthesized cells | about 90,000 | 89,948 (LANES = 3) | runs/synth_2.rst |
 | Outline | 1.5:1 at 62% starting utilization, frozen with the RTL | 304.67 x 203.04 um, 62.0% | runs/synth_2.rst, `make layout_check` |
-| Setup at SS | no negative slack | +15.3 ps (func); +3.57 ns (shift) | runs/signoff_3.rst |
-| Hold at FF, TT and SS | no negative slack | +1.0 ps at FF, +15.2 at TT, +25.2 at SS | runs/signoff_3.rst |
-| Global-route overflow | none | 1,540 tracks, closed by detailed routing | runs/route_4.rst |
-| Router violations | none | 0 | runs/route_4.rst, sign-off routing |
-| LVS and rule decks | no class of error beyond a stock block's | no short or open; no rule-deck violation outside the stock classes | runs/signoff_3.rst |
-| Slew, load | 320 ps | 20 pins over at SS (worst 445 ps), none at TT and FF; loads within limits | runs/signoff_3.rst |
-| Clock slew, skew | 60 ps at every clock pin; port registers within 30 ps | 42.8 ps worst; 15.5 ps at port registers | runs/signoff_3.rst |
-| Routed cells | under about 110,000 | 107,260 (taps, fill and end caps left out) | runs/signoff_3.rst |
-| SLVT share | at most 32% of cells | 10.3% of the routed netlist | `make vt_share` |
-| Slice placement | 95% within 2 um after routing, none out of its column | see runs/route_4.rst | `make slice_check` |
+| Setup at SS | no negative slack | +28.1 ps (func); +3.55 ns (shift) | runs/signoff_4.rst |
+| Hold at FF, TT and SS | no negative slack | +7.7 ps at FF, +14.5 at TT, +18.4 at SS | runs/signoff_4.rst |
+| Global-route overflow | none | 1,765 tracks, closed by detailed routing (listed in signoff/pending) | runs/route_5.rst |
+| Router violations | none | 0 | runs/route_5.rst, sign-off routing |
+| LVS and rule decks | no class of error beyond a stock block's | no short or open; no rule-deck violation outside the stock classes | runs/signoff_4.rst |
+| Slew, load | 320 ps | no pin over; worst 304.6 ps at SS | runs/signoff_4.rst |
+| Clock slew, skew | 60 ps at every clock pin; port registers within 30 ps | 48.2 ps worst; 25.0 ps at port registers (SS) | runs/signoff_4.rst |
+| Routed cells | under about 110,000 | 107,518 (taps, fill and end caps left out) | runs/signoff_4.rst |
+| SLVT share | at most 32% of cells | 11.6% of the routed netlist (107,518 cells) | `make vt_share` |
+| Slice placement | 95% within 2 um after routing, none out of its column | 12,583 of 12,583 registers within 2 um, none out of its column | `make slice_check`, runs/route_5.rst |
 | Scan chains | every chain shifts on the final netlist | 16 chains, 21,347 flops | `make scan_check` |
-| Static IR drop | 3% per rail | 4.63% VDD, 2.02% VSS, fed on the 43.2 um chip grid | runs/signoff_3.rst |
+| Static IR drop | 3% per rail | 2.26% VDD, 1.51% VSS, fed on the 43.2 um chip grid | runs/signoff_4.rst |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20; the seven survivors in runs/mutants.rst | sign-off mutants |
 | Equivalence | last netlist of the flow proved equal to the RTL | routed netlist proved | sign-off equiv, `make equiv` |
-| Sign-off | SIGNOFF PASS at SS and FF | not signed off: every layout item passes but slew at SS and the VDD drop, both listed | runs/signoff_3.rst |
+| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF PASS | runs/signoff_4.rst |
 
-The layout and sign-off figures come from the flow of commit 15ab450 on the frozen RTL
-(runs/route_4.rst, runs/signoff_3.rst), the others from the runs that the source column names.
+The layout and sign-off figures come from the flow of commit a039baf on the frozen RTL, signed off
+at commit eebf3ae (runs/route_5.rst, runs/signoff_4.rst), the others from the runs that the source
+column names.
 
 ## Status
 
 Closed: the specification, model and RTL at full size with three lanes, the bench with coverage
 and mutants, synthesis at 89,948 cells, the RTL freeze and its outline, a floorplan that routes
 (the west stacks back to back, 10 um channels between the east stacks, the sums of the lanes in the
-middle of their columns), setup and hold at every corner in both modes, LVS, router rules and rule
-decks, clock slew and skew, the slice placement, scan chains, the equivalence of the routed netlist
-with the RTL, and the hand-off views with their read-backs (`make views`).
+middle of their columns), setup and hold at every corner in both modes, slew and load, LVS, router
+rules and rule decks, clock slew and skew, the static drop with the SRAMs fed through M7 straps of
+their own, the slice placement, scan chains, the equivalence of the routed netlist with the RTL,
+and the hand-off views with their read-backs (`make views`). A timing ECO on the routed layout
+(flow/route_eco.tcl) moves the cells of paths with under 15 ps of setup to the low threshold
+voltage, which keeps every wire, and sizes up the one slew driver that the swap leaves over.
 
-Open, each listed in signoff/pending: 20 slew pins at SS on long nets, most of them the enables of
-cloned clock gates; the static drop on VDD at the east edge, where the last VDD feed column of the
-assumed chip grid stands 12 um short of stack E7; and the flow's own extracted setup figure
-(-10.7 ps), which the sign-off reads as +15.3 ps. A timing ECO on the routed layout
-(flow/route_eco.tcl) mends the slew pins and keeps setup, but its new routes leave router faults
-beside the keep-out, so it is off by default (`make final PNR_ECO=1`, runs/route_4.rst).
+Open: global routing leaves 1,765 tracks of overflow, over the east block's west edge and beside
+the keep-out, which detailed routing closes with no violation (signoff/pending). The power and drop
+figures rest on the SRAM's typical-only model, with each SRAM at its Liberty power plus the 2 mW of
+the limits (5.9 mW), and are estimates.
 
 ## Using it
 
@@ -106,7 +107,7 @@ the whole layout. Each stage also reads the inputs below.
 | placement | `make place` | the floorplan, or flow/slice_place.tcl, place_post.tcl, scan_stitch.tcl or place_repair.tcl |
 | clock tree | `make cts` | the placement, or flow/cts_pre.tcl or cts_post.tcl |
 | global route | `make grt` | the clock tree, or flow/global_route.tcl, grt_post.tcl or route_demand.tcl |
-| detailed route | `make route` | the global route, the router's time limit (`PNR_ROUTE_SECONDS`), or `PNR_ECO` (with `PNR_ECO=1`, also flow/route_eco.tcl) |
+| detailed route | `make route` | the global route, flow/route_eco.tcl, or the router's time limit (`PNR_ROUTE_SECONDS`) |
 | final layout and GDS | `make final` | the detailed route, flow/final_pre.tcl, or the version of the GDS writer |
 
 A stage that is rerun and writes the same database as before does not rerun the stages after it,
