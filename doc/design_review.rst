@@ -132,7 +132,8 @@ record in ``runs/``, and a record that does not exist yet is marked "to be run".
      - Placeable, tapped 15 um channels with the last clock buffer beside each pin.
      - fixed in the flow
      - Clock tree in ``runs/route_2.rst``. Sign-off clock-pin slew (clocks check) in
-       ``runs/signoff_1.rst`` and ``runs/signoff_2.rst`` (3 pins over, open).
+       ``runs/signoff_1.rst`` and ``runs/signoff_2.rst`` (3 pins over), ``runs/signoff_3.rst`` and
+       ``runs/signoff_4.rst`` (none over, 48.2 ps worst).
    * - R13
      - The cell count had no line for hold buffers. SRAM inputs and scan shift add 10,000 to 16,000
        cells, near the 110,000 that one sign-off run handles.
@@ -199,10 +200,12 @@ record in ``runs/``, and a record that does not exist yet is marked "to be run".
        M8 and M9 level has only 1.0% of the budget, so the claim rests on no measurement.
      - high
      - The claim is withdrawn. The drop of the revised grid is measured by the sign-off, and the
-       plan states the measured figure: the drop north of the square is gone, and VDD now peaks at
-       4.63% at the SRAMs on the east edge, beyond the last VDD feed column.
-     - open, listed
-     - Sign-off ``ir`` on the released layout (``runs/signoff_3.rst``).
+       plan states the measured figure: the drop north of the square was gone, and VDD peaked at
+       4.63% at the SRAMs, whose current ran sideways along M6 where no core M7 strap stood over
+       them. M7 straps over each macro and M8 over every M6 pair took it to 2.26%.
+     - fixed in the flow
+     - Sign-off ``ir`` in ``runs/signoff_3.rst`` (4.63%) and ``runs/signoff_4.rst`` (2.26%, passed);
+       grid variants in ``runs/route_5.rst``.
    * - T2
      - The plan put the stream output pins over stack E7, up to 170 um from their port registers
        in the south band, against 79 ps left of the 285 ps output budget at 324 ps of insertion.
@@ -259,8 +262,8 @@ record in ``runs/``, and a record that does not exist yet is marked "to be run".
        floorplan, by cell name, and the SRAM input hold need is taken from the sign-off's hold
        figure at FF.
      - fixed in the plan
-     - Cell budget in plan.rst from ``runs/route_4.rst``; sign-off hold at FF in
-       ``runs/signoff_3.rst``.
+     - Cell budget in plan.rst from ``runs/route_5.rst``; sign-off hold at FF in
+       ``runs/signoff_4.rst``.
    * - U3
      - The read path's fifth cycle was kept "in reserve before RTL freeze", but the RTL is frozen
        with READ_LATENCY = 4, and the channels moved the scratch banks 12.5 to 15 um east. The

@@ -31,3 +31,5 @@ signoff_3,2026-12-26,15ab450,signoff,15,0,1,,0,89930,16326,whole sign-off on rou
 ci_clean,2026-12-26,53e46e3,test,-11,-11,3,1540,0,107588,,clean clone at eight threads with an empty home folder: make test 17 passed and 0 failed in 24 min; flow figures at the final stage equal to route_4
 route_5,2026-12-26,a039baf,final,-476,-133066,-49,1765,0,107846,,M7 straps over each SRAM and M8 at 10.8 um; slew repair after the clock tree; routed ECO of threshold swaps (261 cells) and one upsized driver; slack and hold at the first global route before its repair (+13.5 and +10.0 after it); flow's extracted setup -30.2 ps before the ECO and +16.9 after it; hold +8.9 ps; final stage passes
 signoff_4,2026-12-26,eebf3ae,signoff,28,0,8,,0,89930,16314,whole sign-off on route_5 in both modes: SIGNOFF PASS; drop 2.26% VDD and 1.51% VSS; worst slew 304.6 ps at SS; hold +7.7 ps at FF (shift); cells are the synthesized count and area the placed standard cells
+release_1,2026-12-26,eebf3ae,signoff,28,0,8,1765,0,89930,16314,make signoff from a clean clone with an empty home folder in 51 min: SIGNOFF PASS with every figure equal to signoff_4; views and project checks pass
+ci_clean_2,2026-12-26,bd3f512,test,17,0,9,1765,0,107846,,clean clone at eight threads with an empty home folder: make test 17 passed and 0 failed in 18 min; flow figures at the final stage equal to route_5

@@ -56,3 +56,17 @@ The rule-deck check ran on 131 of the die's 651 windows, as it does by default, 
 markers in the 16 rules that stock blocks break too. The SRAM model has a typical view only, so the
 figures on paths through it, and the power and drop, are estimates. The seven surviving mutants are
 those of ``runs/mutants.rst``.
+
+From a clean checkout
+---------------------
+
+``make signoff`` then ran on a clean clone of commit eebf3ae with an empty home folder, on eight
+threads: synthesis, the layout to its GDS, the whole sign-off, the views and the project's checks,
+in 51 minutes, its largest single process taking 13.6 GB. The sign-off ended SIGNOFF
+PASS, its ``record`` check found all 18 recorded figures equal to runs/signoff.csv, and all 95
+figures of its report equal those of the run above but the simulation's run time. The ``lock``
+check had no lock folder beside the clone to compare with and was not applicable there; it passed
+in the run above. Every view was built and read back (timing models within 6.1 ps at SS and 3.4 ps
+at FF), and the project's checks passed: SLVT 11.6%, 0 of 12 floorplan checks missed, 12,583 of
+12,583 slice registers within 2 um, SCAN PASS, BENCH PASS for three 63-step batches, and each
+check failed on its bad input.

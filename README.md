@@ -13,10 +13,13 @@ edge, the west pair back to back, the compute field between the west and east bl
 keep-out square a third of the way in and a quarter up, the south band below. The placed layout is
 in doc/placed.png.
 
-**The design is signed off.** The whole sign-off of the released layout ends SIGNOFF PASS, with
-every check passing in both modes at SS, TT and FF (runs/signoff_4.rst), and the project's own
-checks pass on it. The RTL is frozen (commit 293c931). signoff/pending lists one figure of the flow
-itself, the global-route overflow that detailed routing closes.
+**Release 1.0. The design is signed off.** The whole sign-off of the released layout ends SIGNOFF
+PASS, with every check passing in both modes at SS, TT and FF (runs/signoff_4.rst), and the
+project's own checks pass on it. Release 1.0 is the design of commit eebf3ae (RTL frozen at
+293c931, layout flow of a039baf): `make signoff` from a clean checkout of that commit with an empty
+home folder ended SIGNOFF PASS with every figure equal to the table below, and built and read back
+every view. signoff/pending lists one figure of the flow itself, the global-route overflow that
+detailed routing closes, and notes that the sign-off models each SRAM at 5.9 mW rather than 2 mW.
 
 ## Targets and results
 
@@ -86,10 +89,11 @@ tools that tools/README.rst lists with the step each one runs.
                      # views and the project's own checks (vt_share, reset4, layout_check,
                      # slice_check, scan_check, full_loop, bad_inputs)
 
-From a clean checkout of commit 53e46e3 with an empty home folder, `make test` took 24 minutes on
-eight threads and ended "17 passed, 0 failed"; the layout figures (final setup -10.7 ps and hold
-+3.3 ps by the flow's extraction, overflow 1,540, 107,588 cells, 0 router violations) matched those
-of runs/route_4.rst exactly.
+From a clean checkout of commit bd3f512 with an empty home folder, `make test` took 18 minutes on
+eight threads and ended "17 passed, 0 failed"; the layout figures (final setup +16.9 ps and hold
++8.9 ps by the flow's extraction, overflow 1,765, 107,846 cells, 0 router violations) matched those
+of runs/route_5.rst exactly. `make signoff` from a clean checkout of commit eebf3ae took 51 minutes
+and ended SIGNOFF PASS (runs/signoff_4.rst).
 
 `build` may be a link to a folder outside the checkout. A stage reruns when the content of its
 inputs or its settings changes, never on file dates alone, so a fresh checkout or a `touch` of
