@@ -15,7 +15,7 @@ in doc/placed.png.
 
 **Release 1.0. The design is signed off.** The whole sign-off of the released layout ends SIGNOFF
 PASS, with every check passing in both modes at SS, TT and FF (runs/signoff_4.rst), and the
-project's own checks pass on it. Release 1.0 is the design of commit eebf3ae (RTL frozen at
+project's own checks pass on it. Release 1.0 is the design of commit eebf3ae (tag v1.0, RTL frozen at
 293c931, layout flow of a039baf): `make signoff` from a clean checkout of that commit with an empty
 home folder ended SIGNOFF PASS with every figure equal to the table below, and built and read back
 every view. signoff/pending lists one figure of the flow itself, the global-route overflow that
