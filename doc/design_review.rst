@@ -5,8 +5,10 @@ The plan was reviewed twice, each time by working concrete cases through it: are
 against the floorplan, timing budgets, clock and power plans, and the design's own hazards. Only
 faults that could be shown with a failing case were kept. Findings R1 to R13 come from the first
 review, S1 to S5 from the second, T1 to T5 from the review of the revised floorplan (west stacks
-back to back, columns sized by row area, the supply mesh over the keep-out), and U1 to U4 from the
-review of the 10 um channels that followed it. The plan in plan.rst and interface.rst includes every fix.
+back to back, columns sized by row area, the supply mesh over the keep-out), U1 to U4 from the
+review of the 10 um channels that followed it, and V1 to V3 from the review of ECO 1 (eco1.rst),
+which worked clears through each cycle of the command path and each reset, the scan chain lengths
+and the new paths before the ECO was written. The plan in plan.rst and interface.rst includes every fix.
 
 Bench runs are runs of ``tb/mle_tb.sv`` with the plusarg shown. R1 and R4 in the last column are
 the assertions in ``rtl/mle_sequencer.v``, active in every bench run. Flow runs are named by their
@@ -281,3 +283,34 @@ record in ``runs/``, and a record that does not exist yet is marked "to be run".
        and 6 M6 tracks between pins of one layer.
      - fixed in the flow
      - ``make layout_check`` (pin sides), ``runs/route_4.rst`` (no router fault at the east edge).
+   * - V1
+     - The plan ran the setup, hold and slew repairs after the incremental route. The hold buffers
+       that the new paths need (release 1.0 has them on the CLEAR_ERRORS toggle and on
+       ``s_axil_wdata[0]``) would then have no wires, and the repair's legalization would move
+       start cells, which the frozen placement does not allow.
+     - high
+     - The repairs run on the placement, before routing, with every start cell and every net that
+       the ECO leaves alone held (dont_touch), and the repair buffers are legalized with the start
+       cells locked. The changed nets are routed once after that, and only the threshold-voltage
+       ECO of release 1.0 runs on the routes. It holds the clock tree, so that it swaps no clock
+       buffer.
+     - fixed
+     - Sign-off ``frozen`` (placement, clock_tree), ``routing`` and ``slack`` of ``mle_eco1``,
+       ``make eco1_flow_gate`` (0 router violations); ``runs/eco1_1.rst``.
+   * - V2
+     - The plan listed no testbench change. The bench checks CONFIG bits 31:8 to be 0 at power-on,
+       so every run fails once REVISION reads 1, and nothing exercises CLEAR_BATCHES.
+     - high
+     - The testbench patch in eco/ accepts REVISION = 1 and adds the CLEAR_BATCHES cases of
+       interface.rst. Coverage and mutants run on the patched copy.
+     - fixed
+     - Sign-off ``bench``, ``coverage`` and ``mutants`` of ``mle_eco1`` (``make eco1_bench``);
+       ``runs/eco1_1.rst``.
+   * - V3
+     - The sign-off configuration lists ``s_axil_wdata[1]`` as an unread input. After the ECO it
+       feeds ``w_bit1_q``, and an allowed name that matches no finding fails the structure check.
+     - medium
+     - ``signoff/mle_eco1.toml`` lists the unread inputs without ``s_axil_wdata[1]``, with CMD bits
+       0 and 1 in its reason.
+     - fixed
+     - Sign-off ``structure`` of ``mle_eco1``.

@@ -410,7 +410,7 @@ An address whose bits 1:0 are not 0 matches no register.
 Offset   Name              Access  Reset value   Content
 =======  ================  ======  ============  ======================================
 0x000    ID                RO      0x4D4C4531    block identification
-0x004    CONFIG            RO      0x00000043    build parameters (three lanes)
+0x004    CONFIG            RO      0x00000143    build parameters (three lanes, revision 1)
 0x008    CTRL              RW      0x00003F00    enable and loop length
 0x00C    CMD               WO      (reads 0)     commands
 0x010    STATUS            RO      0x00000000    state and sticky errors
@@ -441,6 +441,13 @@ Offset   Name              Access  Reset value   Content
      - RO
      - 4
      - Cycles from a scratch read to an operand register.
+   * - CONFIG
+     - 11:8
+     - REVISION
+     - RO
+     - 1
+     - Design revision, from release 1.1. It reads 1 in release 1.1, which has CLEAR_BATCHES, and
+       0 in release 1.0.
    * - CTRL
      - 0
      - ENABLE
@@ -459,6 +466,13 @@ Offset   Name              Access  Reset value   Content
      - W
      - (reads 0)
      - Writing 1 zeroes POINTS_REJECTED, COEF_REJECTED, POINTS_ERROR and COEF_ERROR.
+   * - CMD
+     - 1
+     - CLEAR_BATCHES
+     - W
+     - (reads 0)
+     - Writing 1 zeroes BATCHES_DONE, from release 1.1. The coefficient set and every other register
+       are kept.
    * - STATUS
      - 0
      - CORE_RESET
@@ -521,8 +535,9 @@ rejected packets. The counters, the sticky bits, COEF_VALID, BUSY and OUTPUT_BUS
 before its AR handshake. The reset values of STATUS and the counters are restored by the ``clk``
 domain's reset, and those of CTRL by the ``axil_clk`` domain's reset.
 
-A write changes only the bytes whose ``s_axil_wstrb`` bit is 1. The CLEAR_ERRORS bit takes effect
-only if ``s_axil_wstrb[0]`` is 1. LOOP_LEN is checked only if ``s_axil_wstrb[1]`` is 1.
+A write changes only the bytes whose ``s_axil_wstrb`` bit is 1. The CLEAR_ERRORS and CLEAR_BATCHES
+bits take effect only if ``s_axil_wstrb[0]`` is 1, and a write with both bits set carries out both
+clears in the same ``clk`` cycle. LOOP_LEN is checked only if ``s_axil_wstrb[1]`` is 1.
 
 
 AXI4-Lite responses
@@ -544,7 +559,7 @@ Read of a register in the map                            OKAY      register valu
 Read of CMD                                              OKAY      0
 Write of CTRL with LOOP_LEN from 1 to 63, or byte 1 off  OKAY      enabled bytes written
 Write of CTRL with byte 1 on and LOOP_LEN = 0            SLVERR    none, ENABLE included
-Write of CMD while STATUS.CORE_RESET is 0                OKAY      command issued if bit 0 is 1
+Write of CMD while STATUS.CORE_RESET is 0                OKAY      a command for each bit set
 Write of CMD while STATUS.CORE_RESET is 1                SLVERR    none, and never later
 Write of ID, CONFIG, STATUS or a counter                 SLVERR    none
 Read or write at any other address                       SLVERR    none, read data 0
@@ -639,10 +654,17 @@ the order is free, both outcomes are allowed and a testbench must accept either.
    * - CLEAR_ERRORS and a counted event in the same ``clk`` cycle
      - The clear acts first and the event is counted after it. The counter reads 1 and the sticky
        bit is set.
-   * - CLEAR_ERRORS and events near it
+   * - CLEAR_BATCHES and a counted batch in the same ``clk`` cycle
+     - The clear acts first and the batch is counted after it. BATCHES_DONE reads 1.
+   * - CLEAR_ERRORS or CLEAR_BATCHES and events near it
      - The clear takes effect no later than 4 ``clk`` cycles after the write's last handshake. Each
-       event is either cleared or counted, never lost and never counted twice. A read whose AR
-       handshake is 2 or more ``axil_clk`` cycles after the B handshake shows the clear.
+       event or batch is either cleared or counted, never lost and never counted twice. A read whose
+       AR handshake is 2 or more ``axil_clk`` cycles after the B handshake shows the clear.
+   * - CLEAR_BATCHES and ``rst_n``
+     - A write while STATUS.CORE_RESET reads 1 gets SLVERR and is never carried out, then or after
+       the reset. A write answered OKAY just as ``rst_n`` falls is either carried out or absorbed by
+       the reset. Either way BATCHES_DONE is 0 when the reset ends, and the first CMD write after
+       STATUS.CORE_RESET reads 0 is carried out as usual.
    * - ENABLE or LOOP_LEN written during a batch
      - The running batch keeps the values it started with. A write whose B handshake comes before
        the first beat of a points packet is in force for that packet's batch. For a batch already
