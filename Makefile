@@ -59,7 +59,7 @@ $(PNR_RESULTS)/%.odb.v: $(PNR_RESULTS)/%.odb
 $(PNR_RESULTS)/%.odb.def: $(PNR_RESULTS)/%.odb
 	$(PNR_MAKE) $(notdir $@)
 
-.PHONY: all synth floorplan place cts grt route final layout_check slice_check views signoff test early equiv
+.PHONY: all synth floorplan place cts grt route final layout_check slice_check views layout_views signoff test early equiv
 .PHONY: model full_loop clean bench flow_gate vt_share
 all: final
 
@@ -133,7 +133,10 @@ view_compare = $(PYTHON) scripts/views_compare.py $(1) $(2) --corner $(3) --tole
 view_step = status=0; $(2) > $(1) 2>&1 || status=$$?; \
   grep -Ev '^(\[(INFO|WARNING)|Warning|read |generated-by)' $(1) | tail -n 60 || true; exit $$status
 
-views: $(VIEW_RUN)/gds.ok $(VIEW_RUN)/lef.ok $(VIEWS_DIR)/mle_physical.v $(addprefix $(VIEWS_DIR)/sdc/,func.sdc shift.sdc flow.sdc) \
+# views of release 1.0's layout and of ECO 1's; layout_views builds one layout's, VIEW_LAYOUT's
+views: layout_views eco1_views
+
+layout_views: $(VIEW_RUN)/gds.ok $(VIEW_RUN)/lef.ok $(VIEWS_DIR)/mle_physical.v $(addprefix $(VIEWS_DIR)/sdc/,func.sdc shift.sdc flow.sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_RUN)/spef_$(corner).ok $(VIEW_RUN)/timing_$(corner).ok)
 
 $(VIEW_RUN)/layout.sha: FORCE
@@ -207,7 +210,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
 # sign-off and the project's own checks
 SIGNOFF_CONFIG := signoff/mle.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-PROJECT_CHECKS ?= vt_share reset4 layout_check slice_check scan_check full_loop bad_inputs
+PROJECT_CHECKS ?= vt_share reset4 layout_check slice_check scan_check full_loop equiv bad_inputs
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci -j $(THREADS)
@@ -218,11 +221,16 @@ early: $(SYNTH_NETLIST) $(FLOW_PLACED_DEF)
 
 # the layout is built to its GDS first; a final stage that fails on a listed miss still leaves the
 # DEF and GDS that the sign-off reads, and the sign-off judges them. The hand-off views and the
-# project's checks follow, each run to its end
+# project's checks follow, each run to its end, and then the same for ECO 1 on that layout
 signoff:
-	-$(MAKE) --no-print-directory final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/mle -j $(THREADS)
-	$(MAKE) --no-print-directory -k views $(PROJECT_CHECKS)
+	status=0; \
+	  $(MAKE) --no-print-directory final || true; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/mle -j $(THREADS) || status=1; \
+	  $(MAKE) --no-print-directory -k layout_views $(PROJECT_CHECKS) || status=1; \
+	  $(MAKE) --no-print-directory eco1 || true; \
+	  $(SIGNOFF) run $(ECO1_CONFIG) --out $(BUILD)/signoff/mle_eco1 -j $(THREADS) || status=1; \
+	  $(MAKE) --no-print-directory -k eco1_views $(ECO1_CHECKS) || status=1; \
+	  exit $$status
 
 # the flow's own slack and router figures at the last stage it reached
 flow_gate:
@@ -236,14 +244,100 @@ model:
 	cd model && $(PYTHON) -m unittest -v test_model
 
 # full 63-step batches against the model, with the testbench's own drivers and checks
-FULL_LOOP_DIR := $(BUILD)/full_loop
+FULL_LOOP_DIR ?= $(BUILD)/full_loop
+FULL_LOOP_BENCH ?= tb/mle_tb.sv
 full_loop:
 	@mkdir -p $(FULL_LOOP_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS) --top-module mle_tb --Mdir $(FULL_LOOP_DIR) \
-	  $(addprefix -I,$(RTL_INCLUDES)) tb/mle_tb.sv $(wildcard tb/models/*.v) $(RTL_SOURCES) \
+	  $(addprefix -I,$(RTL_INCLUDES)) $(FULL_LOOP_BENCH) $(wildcard tb/models/*.v) $(RTL_SOURCES) \
 	  > $(FULL_LOOP_DIR)/build.log 2>&1 || { tail -n 20 $(FULL_LOOP_DIR)/build.log; exit 1; }
 	$(FULL_LOOP_DIR)/Vmle_tb +test=full_loop +period_ns=0.709 | tee $(FULL_LOOP_DIR)/run.log | grep -E 'ended|FIGURE|BENCH'
 	grep -v '^- ' $(FULL_LOOP_DIR)/run.log | tail -n 1 | grep -qx 'BENCH PASS'
+
+# ECO 1 on the released layout
+# The patches in eco/ are applied to a copy of the sources under build/, which has its own design
+# file for the sign-off. Release 1.0's sources, layout scripts and database are never changed
+ECO1_DIR := $(BUILD)/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCHES := eco/rtl.patch eco/tb.patch
+ECO1_COPIED := design.json rtl tb tests/unit tests/reset4 constraints
+ECO1_DESIGN := $(ECO1_DIR)/design.json
+ECO1_CONFIG := signoff/mle_eco1.toml
+ECO1_PLAN := $(ECO1_DIR)/plan
+
+.PHONY: eco1_src
+eco1_src: $(ECO1_DESIGN)
+
+$(ECO1_DIR)/src.sha: FORCE
+	$(call content_stamp,$(ECO1_PATCHES) $(shell find $(ECO1_COPIED) -type f),patch --version | head -n 1)
+
+$(ECO1_SRC)/design.json: $(ECO1_DIR)/src.sha
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r --parents $(ECO1_COPIED) $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1_SRC) -p1 < $$patch; done
+
+$(ECO1_DESIGN): $(ECO1_SRC)/design.json scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py $< --root $(ECO1_SRC) > $@
+
+include tools/eco1.mk
+
+# cones of the new and changed registers, from the patched netlist
+$(ECO1_PLAN)/cones.tcl: $(ECO1_NETLIST) $(SYNTH_NETLIST) eco/changed_registers.txt scripts/eco_cones.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/eco_cones.py $(ECO1_NETLIST) $(SYNTH_NETLIST) --changed eco/changed_registers.txt \
+	  --prefix eco1_ --tcl $@ --summary $(ECO1_PLAN)/summary.txt
+
+
+# the ECO's layout, its checks and sign-off
+ECO1_CHECKS ?= eco1_vt_share eco1_reset4 eco1_layout_check eco1_slice_check eco1_scan_check eco1_full_loop eco1_equiv
+ECO1_CI_CHECKS ?= $(CI_CHECKS),frozen
+
+.PHONY: eco1_synth eco1 eco1_flow_gate eco1_bench eco1_frozen eco1_views $(ECO1_CHECKS)
+eco1_synth: $(ECO1_NETLIST)
+
+eco1: $(ECO1_RESULTS)/6_final.odb
+
+# the flow gate reads release 1.0's logs up to routing, which the ECO leaves as they are, under
+# the ECO's own routing figures and final report
+ECO1_GATE_DIR := $(ECO1_DIR)/gate
+eco1_flow_gate:
+	rm -rf $(ECO1_GATE_DIR)
+	mkdir -p $(ECO1_GATE_DIR)
+	cp $(PNR_LOGS)/*.json $(PNR_LOGS)/*.log $(ECO1_GATE_DIR)/
+	rm -f $(ECO1_GATE_DIR)/6_*
+	cp $(ECO1_LOGS)/*.json $(ECO1_GATE_DIR)/
+	$(PYTHON) scripts/flow_gate.py $(ECO1_GATE_DIR) --pending signoff/pending
+
+eco1_bench: $(ECO1_DESIGN)
+	$(SIGNOFF) run $(ECO1_CONFIG) --only $(ECO1_CI_CHECKS) --out $(BUILD)/signoff/eco1_ci -j $(THREADS)
+
+eco1_vt_share: $(ECO1_RESULTS)/6_final.odb.v
+	$(PYTHON) scripts/vt_share.py $< --max-slvt 32
+
+eco1_reset4: $(ECO1_DESIGN)
+	$(MAKE) --no-print-directory reset4 RESET4_RTL=$(ECO1_SRC)/rtl RESET4_DIR=$(ECO1_DIR)/reset4
+
+eco1_layout_check: eco1-check
+eco1_slice_check: eco1-slice-check
+eco1_equiv: eco1-equiv
+
+eco1_scan_check: $(ECO1_RESULTS)/6_final.odb.v
+	$(MAKE) --no-print-directory scan_check SCAN_NETLIST=$< CHECKS_DIR=$(ECO1_DIR)/checks
+
+eco1_full_loop: $(ECO1_DESIGN)
+	$(MAKE) --no-print-directory full_loop FULL_LOOP_DIR=$(ECO1_DIR)/full_loop FULL_LOOP_BENCH=$(ECO1_SRC)/tb/mle_tb.sv \
+	  RTL_SOURCES="$(ECO1_RTL_SOURCES)" RTL_INCLUDES=$(ECO1_SRC)/rtl
+
+# the frozen check's exceptions, from the ECO's report; the file is committed, and the check
+# fails on a name that matches no change, so a stale list shows at the next sign-off
+ECO1_FROZEN := signoff/mle_eco1_frozen.toml
+eco1_frozen: $(ECO1_RESULTS)/5_route.odb
+	$(PYTHON) scripts/eco_frozen.py $(ECO1_REPORTS)/eco1.rpt --out $(ECO1_FROZEN) \
+	  --command "make eco1_frozen (python3 scripts/eco_frozen.py $(ECO1_REPORTS:$(CURDIR)/%=%)/eco1.rpt --out $(ECO1_FROZEN))"
+
+eco1_views:
+	$(MAKE) --no-print-directory layout_views VIEW_LAYOUT=$(ECO1_RESULTS)/6_final VIEWS_DIR=$(ECO1_DIR)/views
 
 # the RTL from an unknown state through both resets, in four states
 include tools/reset4.mk
@@ -256,8 +350,9 @@ include tests/checks.mk
 # each step is a target of its own, and test counts them and ends on one summary line; once a
 # layout stage fails, the later ones count as failed without running it again. The flow runs to
 # the final layout, and flow_gate judges the figures it reached
-TEST_STEPS ?= model bench reset4 synth floorplan place cts grt route final flow_gate equiv early layout_check slice_check scan_check bad_inputs
-LAYOUT_STEPS := floorplan place cts grt route final
+TEST_STEPS ?= model bench reset4 synth floorplan place cts grt route final flow_gate equiv early layout_check slice_check scan_check bad_inputs \
+  eco1_bench eco1_synth eco1 eco1_flow_gate eco1_equiv eco1_layout_check eco1_slice_check eco1_scan_check
+LAYOUT_STEPS := floorplan place cts grt route final eco1
 TEST_DIR := $(BUILD)/test
 
 test:

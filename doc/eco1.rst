@@ -39,7 +39,11 @@ Physical change
 
 The patched RTL is synthesized with the release 1.0 synthesis script and settings. From that
 netlist the ECO takes the four new registers and the fan-in cones of the changed and new registers,
-back to register outputs, ports and macro outputs. Registers are matched to the database by name,
+back to register outputs, ports and macro outputs. The new registers are those whose names the
+release 1.0 netlist lacks. The changed ones are listed in ``eco/changed_registers.txt``, because
+synthesis maps the whole design afresh and no cone can be compared gate by gate. The cone script
+refuses a list that leaves out a register reading a new one, and the equivalence of the final
+netlist with the patched RTL shows that no other register changed. Registers are matched to the database by name,
 with the type suffix that synthesis appends left aside. A cone input that is a register output is
 connected to that register's output net in the database. An input port is taken from the output of
 its input buffer, and ``s_axil_wdata[1]``, which release 1.0 leaves unread, gets a buffer of its own
@@ -47,29 +51,32 @@ beside its pin. The cone cells are added under new names, the old cones' cells t
 nothing are removed, and every other cell and net keeps its name, master, place and wires.
 
 The new and changed registers sit beside the register slave and status logic at the west edge, at
-x 0 to 9 um and y 27 to 58 um. The new registers and cone cells are placed on free sites nearest the
-centre of the pins that each one connects, with every existing cell locked. The filler and decap
-cells in the way are removed first, and fill is placed again at the end.
+x 0 to 9 um and y 27 to 58 um. Each new cell is placed at the centre of the placed pins that it
+joins, and a cell that joins only new cells at the centre of its new neighbours. The filler and
+decap cells within a few sites of those places are removed, every start cell is locked, and the new
+cells are legalized onto the free sites nearest their places. Fill is placed again at the end.
 
-Each new register is the scan twin (SDFH) of the flop that synthesis gives it, as the scan swap
-of release 1.0 makes it. It is stitched into its
-clock's chain at its position from west to east. The two ``axil_clk`` registers join chain 0, the
-only ``axil_clk`` chain. Each ``clk`` register joins the nearest of the ``clk`` chains that have the
-fewest flops, one register a chain, so that the 15 ``clk`` chains still differ by at most one flop.
-Its scan enable is taken from the scan-enable net of its chain neighbour. Each new register is
-clocked from the leaf net of its clock whose leaf buffer is nearest. No clock buffer is added, and
-the tree above the leaves is unchanged.
+Each new register is the scan twin (SDFH) of the flop that synthesis gives it, as the scan swap of
+release 1.0 makes it. It is stitched into its clock's chain at its position from west to east, but
+never after the chain's last flop, whose path to ``scan_out`` is timed against ``clk`` in the flow
+and stays as it is. The two ``axil_clk`` registers join chain 0, the only ``axil_clk`` chain. Each
+``clk`` register joins the nearest of the ``clk`` chains that have the fewest flops, one register a
+chain, so that the 15 ``clk`` chains still differ by at most one flop. Its scan enable is taken from
+its successor on the chain. Each new register is clocked from the leaf net of the nearest register
+of its clock that has no clock gate above it. No clock buffer is added, and the tree is unchanged.
 
-Only the nets whose pins change are routed again: the new nets, the nets that gain or lose a pin
-(cone inputs, the changed registers' data inputs, the clock leaves and scan nets at the insertion
-points, and the scan-enable nets), and the nets of removed cells. Their wires are deleted, global
-routing runs incrementally, and the router routes them with every other wire in place. The layout's
-setup, hold and slew repairs then run on the database with parasitics extracted from it, followed by
-the routed timing ECO of release 1.0, which swaps threshold voltage only.
+The setup, hold and slew repairs of the layout then run on the placement, with every start cell and
+every net that the ECO leaves alone held, so that they size and buffer only the new logic and the
+nets that it joins. Their buffers are legalized with the start cells locked. Only the nets whose
+pins changed are then routed again: the new nets, the nets that gained or lost a pin (cone inputs,
+the changed registers' data inputs, the clock leaves and scan nets at the insertion points, and the
+scan-enable nets), and the inputs of removed cells. Their wires are deleted, global routing runs
+incrementally, and the router routes them with every other wire in place. The routed timing ECO of
+release 1.0, which changes threshold voltage only, runs last, with the clock tree held.
 
 The ECO's goals bound ``cells_added`` and ``nets_rerouted``. Both are derived from the patched
-netlist and the cones before any layout run, with a margin for the repair buffers, and are given in
-the ECO's run record.
+netlist and the cones before any layout run, with a margin for the repair buffers and the router,
+and are given in the ECO's run record.
 
 
 Sign-off
@@ -77,7 +84,7 @@ Sign-off
 
 signoff/mle_eco1.toml includes the same limits as release 1.0, names the patched copy's design, and
 has a ``[frozen]`` table whose start is release 1.0's final database. It keeps the pins, their order,
-the outline, the placement and the clock tree. The new registers, the new and removed cone cells and
-the repair buffers are the only exceptions, each with its reason. The release 1.0 checks of the
+the outline, the placement and the clock tree. The new registers, which join the tree as sinks, and
+the removed cells of the old cones are the only exceptions. The release 1.0 checks of the
 project (scan shift through every chain, slice check, SLVT share, floorplan targets, equivalence of
 the final netlist with the RTL) run on both layouts.

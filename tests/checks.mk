@@ -5,7 +5,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 CHECKS_THREADS ?= 2
 BAD_DIR = $(CHECKS_DIR)/bad
 
-.PHONY: scan_check bad_inputs bad_scan bad_vt_share bad_flow_gate bad_reset4 bad_full_loop bad_floorplan bad_slice
+.PHONY: scan_check bad_inputs bad_scan bad_vt_share bad_flow_gate bad_reset4 bad_full_loop bad_floorplan bad_routed bad_slice bad_eco_cones
 .PHONY: bad_views bad_view_gds bad_view_lef bad_view_lib bad_view_spef
 
 # $(call expect_failure,FOLDER,MESSAGES) passes only if the check run in FOLDER ended with a
@@ -149,6 +149,32 @@ bad_floorplan:
 	  '^pin-sides +FAIL .*scan_out\[3\] \(west\)' '^macros +FAIL .*pins face 0.00 um' \
 	  '^scan-chains +FAIL .*chain 9 does not reach' '^layers +FAIL' '^grid-opening +FAIL .*M9' 'floorplan check: 7 of 12 checks missed')
 
+# floorplan check on a routed database: a signal wire on M8 and one across the keep-out on M4,
+# which only the routed wires show
+BAD_ROUTED_DB ?= $(PNR_RESULTS)/6_final.odb
+
+bad_routed: export FAULT_DB_IN = $(BAD_ROUTED_DB)
+bad_routed: export FAULT_DB_OUT = $(BAD_DIR)/routed/faulty.odb
+bad_routed: export CHECK_DB = $(BAD_DIR)/routed/faulty.odb
+bad_routed: export CHECK_NETLIST = $(PNR_RESULTS)/1_2_yosys.v
+bad_routed: export MIN_ROUTING_LAYER = M2
+bad_routed: export MAX_ROUTING_LAYER = M7
+bad_routed:
+	rm -rf $(BAD_DIR)/routed && mkdir -p $(BAD_DIR)/routed
+	$(call layout_script,tests/bad/routed_faults.tcl,$(BAD_DIR)/routed/faults.txt)
+	$(call layout_check_run,$(BAD_DIR)/routed,scripts/check_routed.tcl)
+	$(call expect_failure,$(BAD_DIR)/routed,'^grid-opening +FAIL .*signal' '^layers +FAIL .* [1-9][0-9]* wire shapes above M7' \
+	  'floorplan check: 2 of 12 checks missed')
+
+# ECO cones: the changed registers listed without the batch counter, which reads the new clear
+bad_eco_cones: $(ECO1_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(BAD_DIR)/eco_cones && mkdir -p $(BAD_DIR)/eco_cones
+	grep -v batch_count eco/changed_registers.txt > $(BAD_DIR)/eco_cones/changed.txt
+	$(call run_status,$(BAD_DIR)/eco_cones,$(PYTHON) scripts/eco_cones.py $(ECO1_NETLIST) $(SYNTH_NETLIST) \
+	  --changed $(BAD_DIR)/eco_cones/changed.txt --tcl $(BAD_DIR)/eco_cones/cones.tcl --summary $(BAD_DIR)/eco_cones/summary.txt)
+	$(call expect_failure,$(BAD_DIR)/eco_cones,'logic outside the listed registers reads a new register' \
+	  'batch_count_q.* reads new register u_status.clear_batches_q')
+
 # slice check: one scripted register moved 20 um east, out of its column
 BAD_SLICE_DB ?= $(FLOW_LAST_DATABASE)
 BAD_SLICE_SITES ?= $(PNR_RESULTS)/slice_sites.tsv
@@ -238,7 +264,7 @@ bad_view_spef:
 	$(call expect_failure,$(BAD_DIR)/view_spef,'^drivers without parasitics: [1-9]' \
 	  '^FAIL: SPEF .* [1-9][0-9]* loaded nets without full parasitics')
 
-bad_inputs: bad_scan bad_vt_share bad_flow_gate bad_reset4 bad_full_loop bad_floorplan bad_slice bad_views
+bad_inputs: bad_scan bad_vt_share bad_flow_gate bad_reset4 bad_full_loop bad_floorplan bad_routed bad_slice bad_views bad_eco_cones
 
 # feed points of the IR-drop analysis on the M9 straps of the final layout
 POWER_SOURCES_DEF ?= $(PNR_RESULTS)/6_final.def
