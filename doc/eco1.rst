@@ -2,9 +2,9 @@ ECO 1: batch-counter clear and revision field
 =============================================
 
 Release 1.1 adds the CLEAR_BATCHES command (CMD bit 1) and the REVISION field (CONFIG bits 11:8,
-reading 1), as interface.rst gives them. It is made as an ECO on the routed database of release
-1.0. The RTL and the layout scripts of release 1.0 are not changed, so that the build still gives
-release 1.0's database, and the ECO is a scripted stage on that database.
+reading 1), as interface.rst gives them. It is made as an ECO on the routed database of release 1.0.
+The RTL and the layout scripts of release 1.0 are not changed, so that the build still gives release
+1.0's database, and the ECO is a scripted stage on that database.
 
 
 Logic change
@@ -37,24 +37,24 @@ does with a counted event.
 Physical change
 ---------------
 
-The patched RTL is synthesized with the release 1.0 synthesis script and settings. From that
-netlist the ECO takes the four new registers and the fan-in cones of the changed and new registers,
-back to register outputs, ports and macro outputs. The new registers are those whose names the
-release 1.0 netlist lacks. The changed ones are listed in ``eco/changed_registers.txt``, because
-synthesis maps the whole design afresh and no cone can be compared gate by gate. The cone script
-refuses a list that leaves out a register reading a new one, and the equivalence of the final
-netlist with the patched RTL shows that no other register changed. Registers are matched to the database by name,
+The patched RTL is synthesized with the release 1.0 synthesis script and settings. From that netlist
+the ECO takes the four new registers and the fan-in cones of the changed and new registers, back to
+register outputs, ports and macro outputs. The new registers are those whose names the release 1.0
+netlist lacks. The changed ones are listed in ``eco/changed_registers.txt``, because synthesis maps
+the whole design afresh and no cone can be compared gate by gate. The cone script refuses a list
+that leaves out a register reading a new one, and the equivalence of the final netlist with the
+patched RTL shows that no other register changed. Registers are matched to the database by name,
 with the type suffix that synthesis appends left aside. A cone input that is a register output is
 connected to that register's output net in the database. An input port is taken from the output of
 its input buffer, and ``s_axil_wdata[1]``, which release 1.0 leaves unread, gets a buffer of its own
 beside its pin. The cone cells are added under new names, the old cones' cells that then drive
 nothing are removed, and every other cell and net keeps its name, master, place and wires.
 
-The new and changed registers sit beside the register slave and status logic at the west edge, at
-x 0 to 9 um and y 27 to 58 um. Each new cell is placed at the centre of the placed pins that it
-joins, and a cell that joins only new cells at the centre of its new neighbours. The filler and
-decap cells within a few sites of those places are removed, every start cell is locked, and the new
-cells are legalized onto the free sites nearest their places. Fill is placed again at the end.
+The new and changed registers sit beside the register slave and status logic at the west edge, at x
+0 to 9 um and y 27 to 58 um. Each new cell is placed at the centre of the placed pins that it joins,
+and a cell that joins only new cells at the centre of its new neighbours. The filler and decap cells
+within a few sites of those places are removed, every start cell is locked, and the new cells are
+legalized onto the free sites nearest their places. Fill is placed again at the end.
 
 Each new register is the scan twin (SDFH) of the flop that synthesis gives it, as the scan swap of
 release 1.0 makes it. It is stitched into its clock's chain at its position from west to east, but

@@ -10,9 +10,11 @@ plan.rst.
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout to ``build/views/`` and reads each one
-back. It takes the layout as it stands and never rebuilds it. ``make signoff`` runs it after the
-layout and the sign-off.
+``make views`` writes the hand-off views of both releases and reads each one back: those of release
+1.0's final layout to ``build/views/``, and those of release 1.1, the layout of ECO 1, to
+``build/eco1/views/``. It takes the layouts as they stand and never rebuilds them. ``make
+signoff`` runs it after each layout and its sign-off. Both releases have the same outline, pins,
+keep-out and supply grid, so the abstracts differ only inside the obstructions.
 
 ================================  ==============================================================
 File                              Content

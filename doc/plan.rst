@@ -419,6 +419,7 @@ ENABLE                                                 axil to clk       level, 
 LOOP_LEN                                               axil to clk       level, copied when a
                                                                          batch starts
 CLEAR_ERRORS                                           axil to clk       toggle
+CLEAR_BATCHES (from release 1.1)                      axil to clk       toggle
 counters, sticky bits, COEF_VALID, BUSY, OUTPUT_BUSY   clk to axil       level, registered once
                                                                          in ``clk``
 core reset state                                       clk to axil       registered level
@@ -443,10 +444,11 @@ has left reset.
 The core reset state reaches the ``axil_clk`` domain only as the distributed level captured by one
 ``axil_clk`` register. STATUS.CORE_RESET, the refusal of CMD writes and the clearing of the command
 toggle all use that one register and cannot disagree. The command toggle in the ``axil_clk`` domain
-flips on every accepted CLEAR_ERRORS. It is cleared only at an ``axil_clk`` edge where the
-``axil_clk`` distributed reset is low and that register shows the core in reset. During a core reset
-the core's copy of the toggle is loaded from it. A reset of one domain alone therefore never creates
-or repeats a command.
+flips on every accepted CLEAR_ERRORS, and from release 1.1 a second toggle beside it on every
+accepted CLEAR_BATCHES, with the same reset and the same copy in the core (eco1.rst). Each toggle is
+cleared only at an ``axil_clk`` edge where the ``axil_clk`` distributed reset is low and that
+register shows the core in reset. During a core reset the core's copy of the toggle is loaded from
+it. A reset of one domain alone therefore never creates or repeats a command.
 
 The minimum reset lengths in interface.rst cover the synchronizer, the distribution register, the
 port gating and the command and status crossings.
