@@ -39,7 +39,7 @@ $(PNR_STAMPS)/eco1.sha: $(PNR_RESULTS)/6_final.odb $(ECO1_PLAN)/cones.tcl $(PNR_
 	  $(PNR_FLOW)/route_eco.tcl $(PNR_FLOW)/global_route.tcl,echo route $(PNR_ROUTE_ARGS))
 
 $(ECO1_RESULTS)/5_route.odb: $(PNR_STAMPS)/eco1.sha
-	rm -rf $(ECO1_RESULTS) $(ECO1_LOGS) $(ECO1_REPORTS)
+	rm -f $(ECO1_RESULTS)/5_* $(ECO1_LOGS)/5_* $(ECO1_REPORTS)/5_* $(ECO1_REPORTS)/eco1.rpt
 	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS)
 	cp $(PNR_RESULTS)/6_final.odb $(ECO1_RESULTS)/5_eco_start.odb
 	cp $(PNR_RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_eco_start.sdc
