@@ -293,7 +293,7 @@ $(ECO1_PLAN)/cones.tcl: $(ECO1_NETLIST) $(SYNTH_NETLIST) eco/changed_registers.t
 ECO1_CHECKS ?= eco1_vt_share eco1_reset4 eco1_layout_check eco1_slice_check eco1_scan_check eco1_full_loop eco1_equiv
 ECO1_CI_CHECKS ?= $(CI_CHECKS),frozen
 
-.PHONY: eco1_synth eco1 eco1_flow_gate eco1_bench eco1_frozen eco1_views $(ECO1_CHECKS)
+.PHONY: eco1_synth eco1 eco1_flow_gate eco1_bench eco1_frozen eco1_picture eco1_views $(ECO1_CHECKS)
 eco1_synth: $(ECO1_NETLIST)
 
 eco1: $(ECO1_RESULTS)/6_final.odb
@@ -336,6 +336,15 @@ eco1_frozen: $(ECO1_RESULTS)/5_route.odb
 	$(PYTHON) scripts/eco_frozen.py $(ECO1_REPORTS)/eco1.rpt --out $(ECO1_FROZEN) \
 	  --command "make eco1_frozen (python3 scripts/eco_frozen.py $(ECO1_REPORTS:$(CURDIR)/%=%)/eco1.rpt --out $(ECO1_FROZEN))"
 
+# the ECO's region of the west strip, with the cells that the ECO added highlighted; the picture
+# needs openroad's GUI, which runs here without a display
+eco1_picture: $(ECO1_RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(ECO1_RESULTS)/6_final.def \
+	  PICTURE_PNG=$(ECO1_DIR)/picture_full.png PICTURE_AREA="0 20 30 65" \
+	  PICTURE_CELLS="eco1_* u_csr.w_bit1_q* u_csr.batches_toggle_q* u_status.batches_seen_q* u_status.clear_batches_q*" \
+	  $(PICTURE_EXE) -gui eco/picture.tcl > $(ECO1_DIR)/picture.log 2>&1
+	convert $(ECO1_DIR)/picture_full.png -resize 600x -colors 64 PNG8:$(ECO1_DIR)/picture.png
+
 eco1_views:
 	$(MAKE) --no-print-directory layout_views VIEW_LAYOUT=$(ECO1_RESULTS)/6_final VIEWS_DIR=$(ECO1_DIR)/views
 
@@ -351,7 +360,7 @@ include tests/checks.mk
 # layout stage fails, the later ones count as failed without running it again. The flow runs to
 # the final layout, and flow_gate judges the figures it reached
 TEST_STEPS ?= model bench reset4 synth floorplan place cts grt route final flow_gate equiv early layout_check slice_check scan_check bad_inputs \
-  eco1_bench eco1_synth eco1 eco1_flow_gate eco1_equiv eco1_layout_check eco1_slice_check eco1_scan_check
+  eco1_synth eco1 eco1_flow_gate eco1_equiv eco1_bench eco1_layout_check eco1_slice_check eco1_scan_check
 LAYOUT_STEPS := floorplan place cts grt route final eco1
 TEST_DIR := $(BUILD)/test
 
