@@ -355,6 +355,9 @@ include tools/reset4.mk
 include tests/checks.mk
 -include tools/checks.mk
 
+# surviving mutants beside the design, and their model checks; outside continuous integration
+include tests/mutants.mk
+
 # continuous integration
 # each step is a target of its own, and test counts them and ends on one summary line; once a
 # layout stage fails, the later ones count as failed without running it again. The flow runs to

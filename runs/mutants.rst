@@ -91,32 +91,167 @@ with the same stimulus and compared every output five times in each ``clk`` cycl
 not. The stimulus was the nine runs of the testbench and seven random runs, three with core and
 register resets at random points and at packet heads and four with long output stalls and no core
 resets. This came to 5.6 million ``clk`` cycles for each mutant, and no output differed. The same
-copy found the difference of mutant 27 when its master withdrew ``tvalid`` after a grant. The copy
-is not kept in the repository.
+copy found the difference of mutant 27 when its master withdrew ``tvalid`` after a grant. That copy
+was not kept. The comparison and the model checks were written again from this description and are
+kept in ``tests/mutants/``, as described under Comparison harness and Model checks below.
 
 Three mutants were also taken to a model checker (SymbiYosys with ABC's PDR), from a start of zeros
 with the reset applied in the first cycle. The failing check of mutant 27 ends with a master that
-withdraws ``tvalid`` after the grant, as described above.
+withdraws ``tvalid`` after the grant, as described above. The last column is the rerun with the kept
+files, one check to a thread on a shared machine. The ranges are two reruns of the same files.
 
-=======  =============================================================  ====================
-Mutant   Claim                                                          Result
-=======  =============================================================  ====================
-27       the mutated input unit equals the original at all its outputs  proved (21 min)
-         in every cycle, with every input free except that a beat
-         offered and not taken is held unless the core reset closes
-         the port
-27       the same without the rule for the master                       fails at step 5
-103      a copy of the sequencer that carries the mutant's register     proved (9 s)
-         beside the design holds the same period in the last cycle of
-         each round and the same ROM index in the cycle before it
-99       a copy of the sequencer that carries the mutant's flag beside  no answer in 30 min
-         the design shows, wherever the two flags differ, no pending
-         reject token, a busy engine and no END decision
-=======  =============================================================  ====================
+======  ==========================================  ===================  =====================
+Mutant  Claim                                       Result               Rerun
+======  ==========================================  ===================  =====================
+27      the mutated input unit equals the original  proved (21 min)      proved (21 to 33 min)
+        at all its outputs in every cycle, with
+        every input free except that a beat
+        offered and not taken is held unless the
+        core reset closes the port
+27      the same without the rule for the master    fails at step 5      fails at step 5
+103     a copy of the sequencer that carries the    proved (9 s)         proved (12 to 15 s)
+        mutant's register beside the design holds
+        the same period in the last cycle of each
+        round and the same ROM index in the cycle
+        before it
+99      a copy of the sequencer that carries the    no answer in 30 min  no answer in 30 min
+        mutant's flag beside the design shows,
+        wherever the two flags differ, no pending
+        reject token, a busy engine and no END
+        decision
+======  ==========================================  ===================  =====================
+
+In the rerun's failing trace of mutant 27 the master offers a head in step 2 and withdraws it in
+step 3, in which the unit grants it while ``s_axis_tready`` is still low. The port opens in step 4
+in both copies and stays open in step 5 only in the unmutated one.
 
 The checks of mutants 99 and 103 cover the sequencer alone, with its other inputs free. That the
 flag and the register are read nowhere else was taken from the RTL. The same sequencer with both
-versions side by side, compared at all outputs, gave no answer in 30 minutes for either mutant.
+versions side by side, compared at all outputs, gave no answer in 30 minutes for either mutant. That
+check is not among the kept files and was not rerun.
+
+Comparison harness
+~~~~~~~~~~~~~~~~~~
+
+The harness holds the whole design twice in one simulation. The make include copies ``rtl/`` into
+``build/mutants/src/`` once as it is and once with the mutant's patch applied, and prefixes every
+module name with ``ref_`` or ``mut_`` so that both copies elaborate together. A module named ``mle``
+(``tests/mutants/mle_pair.sv``) takes the design's place in the testbench. It feeds both copies the
+same inputs, hands the unmutated copy's outputs to the testbench and compares all 13 outputs of the
+two at 1/8, 3/8, 5/8, 7/8 and 15/16 of every ``clk`` period. The testbench changes its inputs only at
+the edges of ``clk`` and at its quarter points, so every interval between input changes is sampled.
+The testbench is copied with the random runs and the withdrawn head added to its list of runs, and
+keeps its own drivers, models and checks. The pair is built by Verilator as ``full_loop`` builds the
+testbench, with ``--x-initial unique`` so that each run starts from all ones in both copies.
+
+===============================================  ==============================================
+File                                             Contents
+===============================================  ==============================================
+``tests/mutants/m1.patch`` to ``m103.patch``     each survivor's change against ``rtl/``, for
+                                                 ``patch -p1``
+``tests/mutants/mle_pair.sv``                    both copies and the comparison
+``tests/mutants/random_runs.svh``                random runs and the withdrawn head
+``tests/mutants/m27.sby``, ``m27_host_in.sv``    model checks of mutant 27
+``tests/mutants/sequencer.sby``,                 model checks of mutants 103 and 99, read into
+``m103_check.vh``, ``m99_check.vh``              a copy of the sequencer at its end
+``tests/mutants.mk``                             copies, builds, runs and model checks
+===============================================  ==============================================
+
+The Makefile includes ``tests/mutants.mk``, and its targets are outside continuous integration.
+
+======================  ===============================================================
+Target                  Passes when
+======================  ===============================================================
+``mutant_compare``      every run of every survivor ends, the testbench passes it and no
+                        sample differs
+``mutant_compare_bad``  mutant 27 with a master that withdraws ``tvalid`` at a granted
+                        head shows a mismatch on ``s_axis_tready``
+``mutant_proofs``       the checks of the table above give the recorded answer, and the
+                        check of mutant 99 is proved. A check that ends without an answer
+                        is reported as undecided and fails the target
+======================  ===============================================================
+
+======================  ============================  ===========================================
+Setting                 Default                       Meaning
+======================  ============================  ===========================================
+``MUTANTS``             1 7 14 27 90 99 103           mutants compared
+``MUTANT_THREADS``      4                             builds (one thread each), runs or checks
+                                                      side by side
+``MUTANT_CYCLES``       600000                        ``clk`` cycles of a random run before its
+                                                      results are drained
+``MUTANT_RESET_SEEDS``  1 2 3                         seeds of the runs with core resets
+``MUTANT_STALL_SEEDS``  1 2 3 4                       seeds of the runs with long stalls
+``MUTANT_START``        1                             start state, 1 for all ones, 0 for all
+                                                      zeros
+``MUTANT_CHECKS``       off                           ``on`` keeps the mutated RTL's own checks
+``MUTANT_RUN_TIMEOUT``  3600                          seconds before a run counts as failed
+``MUTANT_PROOFS``       m27_rule m27_free m103 m99    model checks run
+======================  ============================  ===========================================
+
+The runs with resets assert core resets at random points, at packet heads (up to five cycles and
+a quarter or three quarters after the head is offered) and together with register resets, and add
+register resets, clears, loop length changes and output stalls of up to 4,000 cycles. The runs with
+stalls hold the output for up to 60,000 cycles at a time and add register resets, clears and loop
+length changes, but no core resets. Both kinds queue coefficient sets, short and one-beat packets,
+the testbench's rejected points packets and batches of one to three steps, with random gaps on the
+input and random ready on the output. Every run is checked by the testbench against its expected
+results. ``mutant_compare`` at the default settings gave these figures for each mutant:
+
+======================  ===========  =================================================================
+Runs                    clk cycles   Content
+======================  ===========  =================================================================
+nine testbench runs     1,161,903    as in the sign-off's bench check
+``random_resets`` 1-3   2,196,185    148 jobs (46 computed), 39 core resets at random points and 54
+                                     at a head, 10 with a register reset, 71 register resets
+                                     (28 at a head), 50 output stalls
+``random_stalls`` 1-4   2,712,208    76 jobs (21 computed), 32 output stalls, 33 register resets
+                                     (13 at a head)
+total                   6,070,296    no mismatch in any of the 112 runs, for every mutant
+======================  ===========  =================================================================
+
+Every mutant sees the same stimulus in its 16 runs, because only the unmutated copy answers the
+testbench. ``mutant_compare`` took 23 minutes on four threads of a shared machine, 13 of them for
+the seven builds. ``mutant_compare_bad`` reported the mismatch in the cycle after the withdrawal::
+
+   MISMATCH at cycle 76, sample 0 (53619): s_axis_tready is 1 in the design and 0 in the mutant
+
+With ``MUTANT_CHECKS=on`` the mutated copy keeps the RTL's own simulation checks. Mutants 1, 14,
+27, 90, 99 and 103 pass every run as before. Mutant 7 stops every run about 25 cycles in, as soon as
+the checks start after the power-on reset, at the sequencer's check that every operand load comes
+``READ_LATENCY`` cycles after its read::
+
+   %Error: mle_sequencer.v:997: Assertion failed in mle_tb.dut.u_mutant.u_sequencer: sequencer:
+   operand load not 4 cycles after its read
+
+The load of adder 0's A operand in every cycle is what that check forbids, so the mutated RTL is
+caught by its own checks in simulation. The sign-off's mutant check simulates a netlist from which
+these checks have been removed. The verdict at the ports stands.
+
+The harness covers the whole design with the simulation models of the SRAM macro and the clock
+gate from ``tb/models/``, at ``LANES = 3``, 0.709 ns and ``axil_clk`` at half that rate in step with
+``clk``. It leaves out every input that the testbench never drives: other seeds, other clock ratios,
+scan shift (``scan_en`` and ``scan_in`` stay 0) and a master that breaks AXI4-Stream or AXI4-Lite,
+except in the withdrawn head. Nothing is compared before both resets have been asserted once. All
+runs started from all ones, and ``MUTANT_START=0`` was not run. The bit of mutant 14 needs 2^18
+rejected packets, far beyond these runs, so the harness cannot show that mutant.
+
+Model checks
+~~~~~~~~~~~~
+
+The checks run on SymbiYosys with ABC's PDR in ``build/mutants/proofs/``, each with a time limit
+(3,600 s for mutant 27, 600 s for 103 and 1,800 s for 99). Every flip-flop starts at zero and the
+reset is asserted in the first cycle.
+
+* Mutant 27: the input unit (``mle_host_in``) and its mutated copy, fed by the same inputs. The
+  unit's reset and port enable are built from a free core reset as in ``mle``, by the distribution
+  register and the enable that drops with it. A free ``port_enable`` would let the port reopen
+  before the reset reaches the unit, which ``mle`` never does, and with it the check fails at
+  step 5 even with the rule. The stream beat, ``host_slot``, ``token_ready``, ``points_release``
+  and ``engine_idle`` are free. With the rule, a beat offered and not taken is held while
+  ``port_enable`` is high. All 13 outputs of the unit are compared in every cycle.
+* Mutants 103 and 99: the sequencer with its schedule ROM, with every input free after the first
+  cycle, the reset included. The mutant's register or flag is added beside the design's, and the
+  assertions of the table are checked. That nothing else reads them is taken from the RTL.
 
 Scores
 ------
@@ -137,7 +272,23 @@ Not settled
 
 Mutants 1, 7, 90 and 99 rest on reading the RTL and on simulation. No check covered the whole design
 with the mutation in place, because the sign-off's own proof stops after about a minute on it.
+Mutant 7 trips the RTL's own operand-load check in simulation, which the sign-off's netlist does not
+carry, so whether it counts as caught depends on which simulation the mutant check is meant to use.
 The simulations started from all-ones states and the model checks from all-zeros, and other start
-states were not tried. The comparison harness and the model-checker files are not kept in the
-repository. The all-modules group sits exactly at its bar, so one more survivor in a later draw
+states were not tried. The check of mutant 99 still has no answer, and ``mutant_proofs`` fails on it
+for that reason. The all-modules group sits exactly at its bar, so one more survivor in a later draw
 fails it.
+
+Release 1.1
+-----------
+
+The sign-off of ECO 1 draws its mutants from the patched copy of the RTL, so the draw differs where
+``mle_csr.v`` and ``mle_status.v`` changed (``runs/signoff_5.rst``). It catches 26 of 30 and 17 of 20
+again. Survivors 1, 7 and 27 of the all-modules group and 90 and 99 of the control group are those
+above, and control survivor 104 is mutant 103 above under a new number. Survivor 10 is new: bit 20
+of the batch counter's next value stuck at 0, at the output of the multiplexer that the clear adds.
+The counter reaches bit 20 only after 2^20 computed batches, about 5 x 10^10 ``clk`` cycles, so no
+port test within the testbench's limits reaches it, as for mutant 14 above, which left the draw. The
+all-modules group therefore stays exactly at its bar. The harness above covers the release 1.0
+survivors only and was not run on the patched copy.
+
