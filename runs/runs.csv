@@ -33,3 +33,5 @@ route_5,2026-12-26,a039baf,final,-476,-133066,-49,1765,0,107846,,M7 straps over 
 signoff_4,2026-12-26,eebf3ae,signoff,28,0,8,,0,89930,16314,whole sign-off on route_5 in both modes: SIGNOFF PASS; drop 2.26% VDD and 1.51% VSS; worst slew 304.6 ps at SS; hold +7.7 ps at FF (shift); cells are the synthesized count and area the placed standard cells
 release_1,2026-12-26,eebf3ae,signoff,28,0,8,1765,0,89930,16314,make signoff from a clean clone with an empty home folder in 51 min: SIGNOFF PASS with every figure equal to signoff_4; views and project checks pass
 ci_clean_2,2026-12-26,bd3f512,test,17,0,9,1765,0,107846,,clean clone at eight threads with an empty home folder: make test 17 passed and 0 failed in 18 min; flow figures at the final stage equal to route_5
+eco1_1,2026-12-27,50934c5,eco,17,0,9,1765,0,107934,,ECO 1 on route_5's final database: 181 cells added (177 from the cones and 4 from the repairs); 88 removed; wires of 297 nets deleted and routed again; flow setup and hold at the final stage; the overflow is release 1.0's global route which the ECO keeps
+signoff_5,2026-12-27,50934c5,signoff,28,0,6,,0,90177,16320,whole sign-off of mle_eco1 on eco1_1 in both modes: SIGNOFF PASS; frozen check 176 cells added and 88 removed with none moved and 410 nets rerouted; hold +6.5 ps at FF (shift); cells are the patched synthesis's count and area the placed standard cells
