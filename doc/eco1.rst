@@ -47,8 +47,10 @@ patched RTL shows that no other register changed. Registers are matched to the d
 with the type suffix that synthesis appends left aside. A cone input that is a register output is
 connected to that register's output net in the database. An input port is taken from the output of
 its input buffer, and ``s_axil_wdata[1]``, which release 1.0 leaves unread, gets a buffer of its own
-beside its pin. The cone cells are added under new names, the old cones' cells that then drive
-nothing are removed, and every other cell and net keeps its name, master, place and wires.
+beside its pin. A cone cell whose inputs all come from the start database, and which a start cell of
+the same footprint already drives from exactly those nets, is not added, and the new logic takes
+that cell's output. The other cone cells are added under new names, the old cones' cells that then
+drive nothing are removed, and every other cell and net keeps its name, master, place and wires.
 
 The new and changed registers sit beside the register slave and status logic at the west edge, at x
 0 to 9 um and y 27 to 58 um. Each new cell is placed at the centre of the placed pins that it joins,

@@ -74,9 +74,13 @@ proc resolve {reference} {
   lassign $reference kind name pin
   switch $kind {
     net {
-      set net [$::block findNet $name]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $name]
+      if {[dict exists $::reused $name]} {
+        set net [dict get $::reused $name]
+      } else {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $::block $name]
+        }
       }
     }
     register {
@@ -100,6 +104,81 @@ proc resolve {reference} {
   touch $net
   return $net
 }
+
+# cone cells that the start database has already
+# a cone cell whose inputs all come from the start database, and which a start cell of the same
+# footprint drives from exactly those nets, is not added: its output is that cell's. Only such a
+# cell's own output can feed the next match, so the cones are walked from their inputs
+proc footprint {master} {
+  regsub {_(L|R|SL)$} [$master getName] {} name
+  return $name
+}
+
+proc start_net {reference} {
+  lassign $reference kind name pin
+  switch $kind {
+    net {
+      return [expr {[dict exists $::reused $name] ? [dict get $::reused $name] : "NULL"}]
+    }
+    register {
+      return [expr {[dict exists $::registers $name] ? [[[dict get $::registers $name] findITerm $pin] getNet] : "NULL"}]
+    }
+    pin {
+      return [[[$::block findInst $name] findITerm $pin] getNet]
+    }
+  }
+  return NULL
+}
+
+set reused [dict create]
+set reused_cells {}
+set unmatched $eco_cells
+set matched 1
+while {$matched} {
+  set matched 0
+  set rest {}
+  foreach entry $unmatched {
+    lassign $entry name master_name connections
+    set master [$db findMaster $master_name]
+    set inputs {}
+    set output {}
+    foreach {pin reference} $connections {
+      if {[[$master findMTerm $pin] getIoType] eq "OUTPUT"} {
+        set output [list $pin [lindex $reference 1]]
+      } else {
+        lappend inputs $pin [start_net $reference]
+      }
+    }
+    set twin NULL
+    if {"NULL" ni $inputs && [llength $inputs] > 0} {
+      foreach iterm [[lindex $inputs 1] getITerms] {
+        set candidate [$iterm getInst]
+        if {![dict exists $start_status [$candidate getName]] || [footprint [$candidate getMaster]] ne [footprint $master]} {
+          continue
+        }
+        set equal 1
+        foreach {pin net} $inputs {
+          if {[[$candidate findITerm $pin] getNet] ne $net} {
+            set equal 0
+          }
+        }
+        if {$equal && [[$candidate findITerm [lindex $output 0]] getNet] ne "NULL"} {
+          set twin $candidate
+          break
+        }
+      }
+    }
+    if {$twin eq "NULL"} {
+      lappend rest $entry
+    } else {
+      dict set reused [lindex $output 1] [[$twin findITerm [lindex $output 0]] getNet]
+      lappend reused_cells "$name [$twin getName]"
+      set matched 1
+    }
+  }
+  set unmatched $rest
+}
+set eco_cells $unmatched
 
 # new registers and cone cells
 set added {}
@@ -486,6 +565,10 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$::env(DETAILED_
 puts $report "cells added [expr {[llength $added] + [llength $repaired]}] ([llength $added] from the cones, [llength $repaired] from the repairs)"
 foreach entry $new_registers {
   puts $report "  new register [[lindex $entry 0] getName]"
+}
+puts $report "cone cells found in the start database [llength $reused_cells]"
+foreach pair $reused_cells {
+  puts $report "  reused $pair"
 }
 puts $report "cells removed [llength $removed]"
 foreach cell $removed {

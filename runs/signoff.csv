@@ -17,17 +17,17 @@ mle,timed_endpoints,92678
 mle,wire_length_um,1.47231e+06
 mle_eco1,bench_lanes,3
 mle_eco1,bench_step_cycles,49248
-mle_eco1,cell_area_um2,16319.6
+mle_eco1,cell_area_um2,16316.4
 mle_eco1,core_area_um2,61859.8
 mle_eco1,die_area_um2,61859.8
 mle_eco1,excepted_endpoints,75
 mle_eco1,exceptions,12
-mle_eco1,hold_slack_ns,0.006462
+mle_eco1,hold_slack_ns,0.006713
 mle_eco1,lane_cycles_per_step,147744
 mle_eco1,max_delays_ns,2.127
 mle_eco1,period_ns,0.709
-mle_eco1,power_mw,145.204
+mle_eco1,power_mw,145.199
 mle_eco1,setup_slack_ns,0.028145
 mle_eco1,synth_cells,90177
 mle_eco1,timed_endpoints,92694
-mle_eco1,wire_length_um,1.47313e+06
+mle_eco1,wire_length_um,1.47297e+06
