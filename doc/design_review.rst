@@ -296,7 +296,7 @@ record in ``runs/``, and a record that does not exist yet is marked "to be run".
        buffer.
      - fixed
      - Sign-off ``frozen`` (placement, clock_tree), ``routing`` and ``slack`` of ``mle_eco1``,
-       ``make eco1_flow_gate`` (0 router violations); ``runs/eco1_1.rst``.
+       ``make eco1_flow_gate`` (0 router violations); ``runs/eco1_2.rst``.
    * - V2
      - The plan listed no testbench change. The bench checks CONFIG bits 31:8 to be 0 at power-on,
        so every run fails once REVISION reads 1, and nothing exercises CLEAR_BATCHES.
@@ -304,8 +304,8 @@ record in ``runs/``, and a record that does not exist yet is marked "to be run".
      - The testbench patch in eco/ accepts REVISION = 1 and adds the CLEAR_BATCHES cases of
        interface.rst. Coverage and mutants run on the patched copy.
      - fixed
-     - Sign-off ``bench``, ``coverage`` and ``mutants`` of ``mle_eco1`` (``make eco1_bench``);
-       ``runs/eco1_1.rst``.
+     - Sign-off ``bench``, ``coverage`` and ``mutants`` of ``mle_eco1`` (``make eco1_bench``), with
+       the run ``clear_batches``; ``runs/signoff_6.rst``.
    * - V3
      - The sign-off configuration lists ``s_axil_wdata[1]`` as an unread input. After the ECO it
        feeds ``w_bit1_q``, and an allowed name that matches no finding fails the structure check.

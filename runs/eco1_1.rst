@@ -1,5 +1,5 @@
-ECO 1 on the released layout
-============================
+ECO 1 on the released layout, whole cones
+=========================================
 
 ECO 1 adds CLEAR_BATCHES and the REVISION field (doc/eco1.rst) to release 1.0's final database
 (``runs/route_5.rst``) without rebuilding it. The patched copy was synthesized with release 1.0's
@@ -118,9 +118,10 @@ The ECO's cone of ``batches_toggle_q`` brought its own inverter of that output (
 which the start database already has as ``_10006_``. The extra load slowed that path, and the
 shortest path moved to the reset synchronizer's output through an OA222. There the block's slack is
 3.3 ps higher than before and the model's 1.0 ps. The model errs on the safe side, and the miss is
-listed in signoff/pending (``eco1_view_model_ss``). The ECO takes whole cones and never reuses an
-equal gate of the start database, which is why the inverter was added; matching such gates to the
-start database's would keep loads like this one off the register outputs.
+listed in signoff/pending (``eco1_view_model_ss``). This run took whole cones and reused no equal
+gate of the start database, which is why the inverter was added. The next run (``runs/eco1_2.rst``)
+reuses such gates, and the miss remained, since the new logic then loads the start database's
+inverter.
 
 
 Faults on the way

@@ -1,5 +1,5 @@
-Sign-off of ECO 1
-=================
+Sign-off of ECO 1, whole cones
+==============================
 
 The whole sign-off of ``signoff/mle_eco1.toml`` ran on the layout of ``runs/eco1_1.rst`` (release
 1.0's final database with ECO 1, commit 50934c5 and the ECO stage on eight threads), in both modes
