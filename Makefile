@@ -296,7 +296,7 @@ ECO1_CI_CHECKS ?= $(CI_CHECKS),frozen
 .PHONY: eco1_synth eco1 eco1_flow_gate eco1_bench eco1_frozen eco1_picture eco1_views $(ECO1_CHECKS)
 eco1_synth: $(ECO1_NETLIST)
 
-eco1: $(ECO1_RESULTS)/6_final.odb
+eco1: $(ECO1_RESULTS)/6_final.odb $(ECO1_DESIGN)
 
 # the flow gate reads release 1.0's logs up to routing, which the ECO leaves as they are, under
 # the ECO's own routing figures and final report
