@@ -62,3 +62,27 @@ deleted, and this scan input lies at the west edge among them. Every other figur
 1.0's. The mutants are those of ``runs/signoff_5.rst`` and ``runs/mutants.rst``: survivor 10 is the
 batch counter's bit 20, which needs 2^20 batches. The SRAM model has a typical view only, so the
 figures on paths through it, and the power and drop, are estimates.
+
+From a clean checkout
+---------------------
+
+``make signoff`` ran on a clean clone of commit f864745 with an empty home folder, on eight threads,
+beside a clean ``make test`` on the same machine. Its first half rebuilt release 1.0 from the RTL to
+its GDS (final DEF byte-identical to ``runs/route_5.rst``'s) and signed it off: SIGNOFF PASS, with
+the ``record`` check finding all 18 recorded figures equal to runs/signoff.csv (setup +28.1 ps, hold
++7.7 ps). The views were built and read back (timing models within 6.1 ps at SS and 3.4 ps at FF),
+and every project check passed on release 1.0, each failing on its bad input as well. Its second
+half then failed every check of ``mle_eco1`` with ``design: there is no file
+build/eco1/design.json``: the ECO's layout did not build the patched copy's design file, which only
+the ECO's bench and checks had built in the working tree. The ECO's views and checks that followed
+in that run gave the same results as in the working tree, the SS timing model's listed miss
+included. The clean ``make test`` (``ci_clean_3`` in runs.csv) built both releases' final DEFs
+byte-identical to the working tree's.
+
+Commit 5980211 makes the ECO's layout build that file. Because a second whole ``make signoff`` would
+not have ended within the time left, the ECO's half of it was run alone on a new clean clone of
+5980211: ``make final``, ``make eco1``, ``signoff run signoff/mle_eco1.toml`` and the ECO's views
+and checks. CLEANECO
+
+The lock check had no lock folder beside the clones and was not applicable there; it passed in the
+runs in the working tree.

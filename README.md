@@ -18,16 +18,18 @@ REVISION field (doc/interface.rst) as ECO 1 on release 1.0's routed layout (doc/
 and layout scripts of release 1.0 are unchanged and `make` still builds its database byte for byte.
 The change is a patch in eco/, applied to a copy under build/, and the ECO is a scripted stage on
 release 1.0's final database that adds 120 cells, reuses 58 equal gates of the database, removes 86
-and routes 234 nets again (runs/eco1_2.rst). The whole sign-off of the ECO's layout ends SIGNOFF PASS in both modes at SS, TT
-and FF, with pins, pin order, outline, placement and clock tree frozen against release 1.0
-(runs/signoff_6.rst), and the project's own checks pass on it but one read-back of its views (see
-Status). doc/eco1.png shows the west strip
-with the ECO's cells highlighted. Release 1.1 is the design of commit f864745 (RTL and testbench patches in eco/, the ECO stage of that commit).
+and routes 234 nets again (runs/eco1_2.rst). The whole sign-off of the ECO's layout ends SIGNOFF
+PASS in both modes at SS, TT and FF, with pins, pin order, outline, placement and clock tree frozen
+against release 1.0 (runs/signoff_6.rst), and the project's own checks pass on it but one read-back
+of its views (see Status). doc/eco1.png shows the west strip with the ECO's cells highlighted.
+Release 1.1 is the design of commit f864745 (RTL and testbench patches in eco/, the ECO stage of
+that commit).
 
 Release 1.0 is the design of commit eebf3ae (tag v1.0, RTL frozen at 293c931, layout flow of
 a039baf). Its whole sign-off ends SIGNOFF PASS (runs/signoff_4.rst). signoff/pending lists one
 figure of the flow itself, the global-route overflow that detailed routing closes, which both
-releases share, and notes that the sign-off models each SRAM at 5.9 mW rather than 2 mW.
+releases share, the read-back of release 1.1's SS timing model, and notes that the sign-off models
+each SRAM at 5.9 mW rather than 2 mW.
 
 ## Targets and results
 
@@ -117,11 +119,14 @@ registers into release 1.0's final database with eco/layout.tcl, and runs the fi
 `make eco1_frozen` regenerates signoff/mle_eco1_frozen.toml from the ECO's report, and
 `make eco1_picture` draws doc/eco1.png.
 
-From a clean checkout of commit bd3f512 with an empty home folder, `make test` took 18 minutes on
-eight threads and ended "17 passed, 0 failed"; the layout figures (final setup +16.9 ps and hold
-+8.9 ps by the flow's extraction, overflow 1,765, 107,846 cells, 0 router violations) matched those
-of runs/route_5.rst exactly. `make signoff` from a clean checkout of commit eebf3ae took 51 minutes
-and ended SIGNOFF PASS (runs/signoff_4.rst).
+From a clean checkout of commit f864745 with an empty home folder, `make test` took 33 minutes on
+eight threads, beside a `make signoff` on the same machine, and ended "25 passed, 0 failed"; both
+releases' final DEFs were byte-identical to those of runs/eco1_2.rst and runs/route_5.rst. The `make
+signoff` of that checkout signed off release 1.0 with every recorded figure equal and passed every
+project check on it, then failed the ECO's sign-off on a missing design file, which commit 5980211
+fixes; runs/signoff_6.rst gives that run and the ECO half run again on a clean checkout of 5980211.
+`make signoff` from a clean checkout of commit eebf3ae took 51 minutes and ended SIGNOFF PASS for
+release 1.0 (runs/signoff_4.rst).
 
 `build` may be a link to a folder outside the checkout. A stage reruns when the content of its
 inputs or its settings changes, never on file dates alone, so a fresh checkout or a `touch` of
