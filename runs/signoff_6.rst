@@ -82,7 +82,12 @@ byte-identical to the working tree's.
 Commit 5980211 makes the ECO's layout build that file. Because a second whole ``make signoff`` would
 not have ended within the time left, the ECO's half of it was run alone on a new clean clone of
 5980211: ``make final``, ``make eco1``, ``signoff run signoff/mle_eco1.toml`` and the ECO's views
-and checks. CLEANECO
+and checks. It took 56 minutes. Both final DEFs came out byte-identical to the working tree's, the
+sign-off ended SIGNOFF PASS for ``mle_eco1`` with all 18 recorded figures equal and the frozen check
+as above, and the ECO's checks passed (SLVT 11.6%, 0 of 12 floorplan checks missed, 12,583 of 12,583
+slice registers within 2 um, SCAN PASS, RESET4 PASS, BENCH PASS for three 63-step batches,
+equivalence with the patched RTL proved). The views were built and read back with the one listed
+miss of the SS timing model (8.4 ps at ``s_axil_wready``).
 
 The lock check had no lock folder beside the clones and was not applicable there; it passed in the
 runs in the working tree.

@@ -22,8 +22,8 @@ and routes 234 nets again (runs/eco1_2.rst). The whole sign-off of the ECO's lay
 PASS in both modes at SS, TT and FF, with pins, pin order, outline, placement and clock tree frozen
 against release 1.0 (runs/signoff_6.rst), and the project's own checks pass on it but one read-back
 of its views (see Status). doc/eco1.png shows the west strip with the ECO's cells highlighted.
-Release 1.1 is the design of commit f864745 (RTL and testbench patches in eco/, the ECO stage of
-that commit).
+Release 1.1 is the design of commit 5980211 (tag v1.1), whose layout equals that of the ECO stage
+of f864745.
 
 Release 1.0 is the design of commit eebf3ae (tag v1.0, RTL frozen at 293c931, layout flow of
 a039baf). Its whole sign-off ends SIGNOFF PASS (runs/signoff_4.rst). signoff/pending lists one
@@ -124,7 +124,9 @@ eight threads, beside a `make signoff` on the same machine, and ended "25 passed
 releases' final DEFs were byte-identical to those of runs/eco1_2.rst and runs/route_5.rst. The `make
 signoff` of that checkout signed off release 1.0 with every recorded figure equal and passed every
 project check on it, then failed the ECO's sign-off on a missing design file, which commit 5980211
-fixes; runs/signoff_6.rst gives that run and the ECO half run again on a clean checkout of 5980211.
+fixes. The ECO's half of `make signoff`, run again alone on a clean checkout of 5980211, ended
+SIGNOFF PASS for mle_eco1 with every recorded figure equal, and every ECO check passed but the
+listed view read-back (runs/signoff_6.rst).
 `make signoff` from a clean checkout of commit eebf3ae took 51 minutes and ended SIGNOFF PASS for
 release 1.0 (runs/signoff_4.rst).
 
