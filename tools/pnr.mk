@@ -24,6 +24,9 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 PNR_RUN = $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit
 
+# settings that the timing-model session sources after its constraints
+PNR_MODEL_SETTINGS := $(CURDIR)/tools/model.tcl
+
 # detailed routing stops after PNR_ROUTE_SECONDS with the violations it has left, so that a
 # congested layout still reaches fill, the final database and the GDS
 PNR_ROUTE_SECONDS ?= 2400
