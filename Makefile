@@ -106,10 +106,10 @@ VIEW_MESH_OPENING := 10.8
 # read-back limits
 # a driver without a load has no wire, so only loaded nets count against VIEW_UNANNOTATED
 VIEW_UNANNOTATED ?= 0
-# model against block, in ps at each port and check; the model is written by the router's timer
-# and read back in OpenSTA, whose delay calculation differs by up to 5 ps on the ready and valid
-# outputs behind the reset synchronizers
-VIEW_TOLERANCE ?= 8
+# model against block, in ps at each port and check; the model is written by the router's timer,
+# set to time gate inputs as OpenSTA does, and read back in OpenSTA, and the two agree within
+# 1.3 ps at both corners on both releases' layouts
+VIEW_TOLERANCE ?= 3
 # the reset ports are bounded by set_max_delay from the port, with the clock latency ignored,
 # which no clocked arc of a model can carry; they are shown but not held to the tolerance
 VIEW_EXEMPT := rst_n axil_rst_n
@@ -122,7 +122,7 @@ view_lef_check = VIEW_LEFS="$(VIEW_LEFS)" VIEW_ABSTRACT=$(1) VIEW_DEF=$(VIEW_LAY
 view_spef_check = VIEW_LIBS="$(VIEW_LIBS_$(1))" VIEW_NETLIST=$(2) VIEW_TOP=mle VIEW_SPEF=$(3) \
   VIEW_UNANNOTATED=$(VIEW_UNANNOTATED) $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/views_spef.tcl
 view_model = VIEW_CORNER=$(1) VIEW_LIBS="$(VIEW_LIBS_$(1))" VIEW_LEFS="$(VIEW_LEFS)" VIEW_NETLIST=$(2) VIEW_SPEF=$(3) \
-  VIEW_SDC=$(4) VIEW_MODEL=$(5) $(PNR_RUN) scripts/views_model.tcl
+  VIEW_SDC=$(4) VIEW_MODEL=$(5) VIEW_SETTINGS=$(PNR_MODEL_SETTINGS) $(PNR_RUN) scripts/views_model.tcl
 view_block_figures = VIEW_LIBS="$(VIEW_LIBS_$(1))" VIEW_NETLIST=$(2) VIEW_SPEF=$(3) VIEW_SDC=$(4) VIEW_FIGURES=$(5) \
   $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/views_ports.tcl
 view_model_figures = VIEW_MODEL=$(1) VIEW_SDC=$(2) VIEW_FIGURES=$(3) $(STA) -no_init -no_splash -exit scripts/views_ports.tcl
@@ -185,7 +185,7 @@ $(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
 # timing model and parasitics of each corner, each read back; the model is timed on a wrapper
 # and its port slacks are held to the block's own at the same corner
 define view_corner
-$(VIEWS_DIR)/mle_$(1).lib: $(VIEWS_DIR)/mle.v $(VIEW_SPEF_$(1)) $(VIEW_RUN)/sdc/func.sdc scripts/views_model.tcl
+$(VIEWS_DIR)/mle_$(1).lib: $(VIEWS_DIR)/mle.v $(VIEW_SPEF_$(1)) $(VIEW_RUN)/sdc/func.sdc scripts/views_model.tcl $(PNR_MODEL_SETTINGS)
 	$$(call view_model,$(1),$(VIEWS_DIR)/mle.v,$(VIEW_SPEF_$(1)),$(VIEW_RUN)/sdc/func.sdc,$$@) \
 	  > $(VIEW_RUN)/model_$(1).log 2>&1 || { tail -n 20 $(VIEW_RUN)/model_$(1).log; exit 1; }
 

@@ -75,28 +75,30 @@ LEF      OpenROAD with the technology LEF: class and size, each signal pin's    
          over the keep-out square on M1 to M7 or over the mesh opening on M8
          and M9, the rest of the outline obstructed on each, and every
          blockage of the DEF over the square covering all of it
-Liberty  OpenSTA on a wrapper netlist: setup and hold slack at every port,         8 ps
+Liberty  OpenSTA on a wrapper netlist: setup and hold slack at every port,         3 ps
          against the block's own from ``mle.v``, the SPEF and the same SDC
 SPEF     OpenSTA, read onto ``mle.v``: loaded nets without full parasitics         0
 =======  ========================================================================  ==============
 
 Both sides of the timing comparison take the port delays from the edges at the clock ports, because
-the wrapper has no register to refer to. The limit allows for two timers: the model is written by
-the router's timer and read by OpenSTA, and their delay calculation differs by up to 5 ps on the
-ready and valid outputs behind the reset synchronizers. The reset ports are shown but not held to
-the limit. A driver without a load (an unread input, a spare tie cell, an unused adder output) has
+the wrapper has no register to refer to. The model is written by the router's timer and read by
+OpenSTA. The router's timer would by default take two inputs of a gate that share one net as
+switching together, which the sign-off does not, so the model session times them one at a time.
+With that default the models read hold up to 8.4 ps short at the ready and valid outputs behind the
+reset synchronizers. The limit leaves room for the tables' interpolation. The reset ports are shown
+but not held to the limit. A driver without a load (an unread input, a spare tie cell, an unused adder output) has
 no wire, and is not counted in the SPEF check. ``make bad_inputs`` runs each read-back on a faulty
 copy of its view.
 
-On the released layout (``runs/route_5.rst``) every view is built and every read-back passes:
+On both releases' layouts every view is built and every read-back passes (``runs/views_1.rst``):
 
-==================================  ===============  ===============
-Figure                              SS               FF
-==================================  ===============  ===============
-Largest model difference            6.1 ps           3.4 ps
-Ports compared                      405              405
-Loaded nets without parasitics      0                0
-==================================  ===============  ===============
+==================================  ===============  ===============  ===============  ===============
+Figure                              1.0 at SS        1.0 at FF        1.1 at SS        1.1 at FF
+==================================  ===============  ===============  ===============  ===============
+Largest model difference            1.3 ps           0.6 ps           1.3 ps           0.6 ps
+Ports compared                      405              405              405              405
+Loaded nets without parasitics      0                0                0                0
+==================================  ===============  ===============  ===============  ===============
 
 The GDS has no shape on M1 to M7 in the keep-out square and no layer outside the kit's table, and
 the abstract leaves the square open on M1 to M7 and the mesh opening open on M8 and M9. The SRAM

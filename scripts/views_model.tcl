@@ -17,6 +17,10 @@ read_spef $env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $env(VIEW_SDC)
 set_propagated_clock [all_clocks]
+
+# the router's timer is set to time the block as the sign-off's timer does
+source $env(VIEW_SETTINGS)
+
 report_checks -path_delay max -group_path_count 1
 report_checks -path_delay min -group_path_count 1
 

@@ -20,15 +20,15 @@ The change is a patch in eco/, applied to a copy under build/, and the ECO is a 
 release 1.0's final database that adds 120 cells, reuses 58 equal gates of the database, removes 86
 and routes 234 nets again (runs/eco1_2.rst). The whole sign-off of the ECO's layout ends SIGNOFF
 PASS in both modes at SS, TT and FF, with pins, pin order, outline, placement and clock tree frozen
-against release 1.0 (runs/signoff_6.rst), and the project's own checks pass on it but one read-back
-of its views (see Status). doc/eco1.png shows the west strip with the ECO's cells highlighted.
+against release 1.0 (runs/signoff_6.rst), and the project's own checks pass on it, the read-back of
+its views included (runs/views_1.rst). doc/eco1.png shows the west strip with the ECO's cells highlighted.
 Release 1.1 is the design of commit 5980211 (tag v1.1), whose layout equals that of the ECO stage
 of f864745.
 
 Release 1.0 is the design of commit eebf3ae (tag v1.0, RTL frozen at 293c931, layout flow of
 a039baf). Its whole sign-off ends SIGNOFF PASS (runs/signoff_4.rst). signoff/pending lists one
 figure of the flow itself, the global-route overflow that detailed routing closes, which both
-releases share, the read-back of release 1.1's SS timing model, and notes that the sign-off models
+releases share, and notes that the sign-off models
 each SRAM at 5.9 mW rather than 2 mW.
 
 ## Targets and results
@@ -79,10 +79,7 @@ Release 1.1 closes ECO 1: the interface and its review, the RTL and testbench pa
 stage on the routed layout, its frozen check and goals, its sign-off, checks and views.
 
 Open: global routing leaves 1,765 tracks of overflow, over the east block's west edge and beside
-the keep-out, which detailed routing closes with no violation (signoff/pending). Release 1.1's SS timing
-model reads the hold of `s_axil_wready` 8.4 ps below the block's, where its read-back allows 8.0
-ps (on the safe side; signoff/pending and runs/eco1_2.rst), so `make views` and `make signoff` end
-with that one check failed. The power and drop
+the keep-out, which detailed routing closes with no violation (signoff/pending). The power and drop
 figures rest on the SRAM's typical-only model, with each SRAM at its Liberty power plus the 2 mW of
 the limits (5.9 mW), and are estimates.
 
