@@ -288,7 +288,10 @@ again. Survivors 1, 7 and 27 of the all-modules group and 90 and 99 of the contr
 above, and control survivor 104 is mutant 103 above under a new number. Survivor 10 is new: bit 20
 of the batch counter's next value stuck at 0, at the output of the multiplexer that the clear adds.
 The counter reaches bit 20 only after 2^20 computed batches, about 5 x 10^10 ``clk`` cycles, so no
-port test within the testbench's limits reaches it, as for mutant 14 above, which left the draw. The
+port test within the testbench's limits reaches it, as for mutant 14 above, which left the draw.
+A preload of the counter through a hierarchical reference would reach bit 20 within one batch, but
+the sign-off compiles the same testbench on the flat layout netlist, where that register has no such
+name, so the testbench keeps to the ports and the survivor stays listed. The
 all-modules group therefore stays exactly at its bar. The harness above covers the release 1.0
 survivors only and was not run on the patched copy.
 
