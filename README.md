@@ -22,8 +22,10 @@ and routes 234 nets again (runs/eco1_2.rst). The whole sign-off of the ECO's lay
 PASS in both modes at SS, TT and FF, with pins, pin order, outline, placement and clock tree frozen
 against release 1.0 (runs/signoff_6.rst), and the project's own checks pass on it, the read-back of
 its views included (runs/views_1.rst). doc/eco1.png shows the west strip with the ECO's cells highlighted.
-Release 1.1 is the design of commit 5980211 (tag v1.1), whose layout equals that of the ECO stage
-of f864745.
+Release 1.1 is commit bd51b81 (tag v1.1). Its design and layout are those of commit 5980211 and of
+the ECO stage of f864745, and bd51b81 writes the timing models as the sign-off times the block
+(runs/views_1.rst). `make signoff` from a clean checkout of bd51b81 signs off both releases and
+passes every project check on both layouts (runs/signoff_7.rst).
 
 Release 1.0 is the design of commit eebf3ae (tag v1.0, RTL frozen at 293c931, layout flow of
 a039baf). Its whole sign-off ends SIGNOFF PASS (runs/signoff_4.rst). signoff/pending lists one
@@ -57,12 +59,14 @@ each SRAM at 5.9 mW rather than 2 mW.
 | Coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | 99.8%, 99.7% on the patched copy | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 on the patched copy | runs/mutants.rst, runs/signoff_6.rst |
 | Equivalence | last netlist of the flow proved equal to the RTL | routed netlist proved | routed netlist proved equal to the patched RTL | `make equiv`, `make eco1_equiv` |
-| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF PASS | SIGNOFF PASS | runs/signoff_4.rst, runs/signoff_6.rst |
+| Timing models | read back within 3 ps of the block at every port | 1.3 ps at SS, 0.6 ps at FF | 1.3 ps at SS, 0.6 ps at FF | `make views`, runs/views_1.rst |
+| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF PASS | SIGNOFF PASS | runs/signoff_4.rst, runs/signoff_6.rst, runs/signoff_7.rst (clean checkout) |
 
 The layout and sign-off figures of release 1.0 come from the flow of commit a039baf on the frozen
 RTL (runs/route_5.rst, runs/signoff_4.rst), those of release 1.1 from the ECO stage of commit
 f864745 on that layout (runs/eco1_2.rst, runs/signoff_6.rst), the others from the runs that the
-source column names.
+source column names. The clean-checkout sign-off of commit bd51b81 gave every one of these figures
+again (runs/signoff_7.rst).
 
 ## Status
 
@@ -118,12 +122,10 @@ registers into release 1.0's final database with eco/layout.tcl, and runs the fi
 
 From a clean checkout of commit f864745 with an empty home folder, `make test` took 33 minutes on
 eight threads, beside a `make signoff` on the same machine, and ended "25 passed, 0 failed"; both
-releases' final DEFs were byte-identical to those of runs/eco1_2.rst and runs/route_5.rst. The `make
-signoff` of that checkout signed off release 1.0 with every recorded figure equal and passed every
-project check on it, then failed the ECO's sign-off on a missing design file, which commit 5980211
-fixes. The ECO's half of `make signoff`, run again alone on a clean checkout of 5980211, ended
-SIGNOFF PASS for mle_eco1 with every recorded figure equal, and every ECO check passed but the
-listed view read-back (runs/signoff_6.rst).
+releases' final DEFs were byte-identical to those of runs/eco1_2.rst and runs/route_5.rst.
+`make signoff` from a clean checkout of commit bd51b81 with an empty home folder took 2 h 7 min on
+eight threads and ended with SIGNOFF PASS for mle and mle_eco1, every recorded figure equal, and
+every project check and bad input passed on both layouts (runs/signoff_7.rst).
 `make signoff` from a clean checkout of commit eebf3ae took 51 minutes and ended SIGNOFF PASS for
 release 1.0 (runs/signoff_4.rst).
 
