@@ -41,3 +41,4 @@ ci_clean_3,2026-12-27,f864745,test,17,0,9,1765,0,107880,,clean clone at eight th
 release_2,2026-12-27,5980211,signoff,28,0,7,1765,0,90177,16316,release 1.1: make signoff of a clean clone of f864745 passed release 1.0 with every figure equal and its checks; its ECO half failed on the missing design file fixed in 5980211 and ran again alone on a clean clone of 5980211 in 56 min: SIGNOFF PASS for mle_eco1 with every figure equal; ECO checks pass but the listed SS model read-back (8.4 ps)
 views_1,2026-12-27,9158c57,views,,,,,,,,timing models of both releases written with the router's timer taking gate inputs one at a time as the sign-off does: largest model difference 1.3 ps at SS and 0.6 ps at FF on both layouts (was 6.1/3.4 and 8.4/2.7); read-back tolerance 8 to 3 ps; row eco1_view_model_ss leaves signoff/pending
 release_3,2026-12-27,bd51b81,signoff,28,0,7,1765,0,90177,16316,release 1.1: make signoff of a clean clone of bd51b81 with an empty home folder in 2 h 7 min: SIGNOFF PASS for mle and mle_eco1 with every recorded figure equal; every project check and bad input passed on both layouts; timing models within 1.3 ps at SS and 0.6 ps at FF; both final DEFs byte-identical to the working tree's
+ci_clean_4,2026-12-27,49e7ad9,test,17,0,9,1765,0,107880,,clean clone running .ci/run with an empty home folder: make test 25 passed and 0 failed in 38 min beside a release 1.0 sign-off on the same machine; both releases' final DEFs byte-identical to the working tree's

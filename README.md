@@ -120,9 +120,9 @@ registers into release 1.0's final database with eco/layout.tcl, and runs the fi
 `make eco1_frozen` regenerates signoff/mle_eco1_frozen.toml from the ECO's report, and
 `make eco1_picture` draws doc/eco1.png.
 
-From a clean checkout of commit f864745 with an empty home folder, `make test` took 33 minutes on
-eight threads, beside a `make signoff` on the same machine, and ended "25 passed, 0 failed"; both
-releases' final DEFs were byte-identical to those of runs/eco1_2.rst and runs/route_5.rst.
+From a clean checkout of commit 49e7ad9 with an empty home folder, `.ci/run` (`make test`) took 38
+minutes beside a sign-off on the same machine and ended "25 passed, 0 failed"; both releases'
+final DEFs were byte-identical to the working tree's.
 `make signoff` from a clean checkout of commit bd51b81 with an empty home folder took 2 h 7 min on
 eight threads and ended with SIGNOFF PASS for mle and mle_eco1, every recorded figure equal, and
 every project check and bad input passed on both layouts (runs/signoff_7.rst).
