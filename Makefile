@@ -88,6 +88,8 @@ slice_check: pnr-slice-check
 VIEWS_DIR ?= $(BUILD)/views
 VIEW_RUN = $(VIEWS_DIR)/run
 VIEW_LAYOUT ?= $(PNR_RESULTS)/6_final
+# the constraints of the layout's grade
+VIEW_SDC_DIR ?= constraints
 VIEW_CORNERS := ss ff
 VIEW_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -171,14 +173,19 @@ $(VIEWS_DIR)/mle_%.spef: $(VIEW_RUN)/layout.sha scripts/views_extract.tcl
 	  echo "views: no SPEF at $*, so no timing model either; the faults are in $(VIEW_RUN)/extract_$*.log"; exit 1; }
 
 # the model's constraints: func mode without the port drivers, both clocks as they are
-$(VIEW_RUN)/sdc/flow.sdc: constraints/flow.sdc
+$(VIEW_RUN)/sdc/flow.sdc: $(VIEW_SDC_DIR)/flow.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEW_RUN)/sdc/func.sdc: constraints/func.sdc $(VIEW_RUN)/sdc/flow.sdc
+$(VIEW_RUN)/sdc/func.sdc: $(VIEW_SDC_DIR)/func.sdc $(VIEW_RUN)/sdc/flow.sdc
 	cp $< $@
 
-$(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
+# the modes' constraints as sign-off reads them; shift mode is the same for every grade
+$(VIEWS_DIR)/sdc/flow.sdc $(VIEWS_DIR)/sdc/func.sdc: $(VIEWS_DIR)/sdc/%.sdc: $(VIEW_SDC_DIR)/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/sdc/shift.sdc: constraints/shift.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -221,7 +228,8 @@ early: $(SYNTH_NETLIST) $(FLOW_PLACED_DEF)
 
 # the layout is built to its GDS first; a final stage that fails on a listed miss still leaves the
 # DEF and GDS that the sign-off reads, and the sign-off judges them. The hand-off views and the
-# project's checks follow, each run to its end, and then the same for ECO 1 on that layout
+# project's checks follow, each run to its end, then the same for ECO 1 on that layout, and last
+# for the speed grade, whose frozen check reads ECO 1's final layout
 signoff:
 	status=0; \
 	  $(MAKE) --no-print-directory final || true; \
@@ -230,6 +238,9 @@ signoff:
 	  $(MAKE) --no-print-directory eco1 || true; \
 	  $(SIGNOFF) run $(ECO1_CONFIG) --out $(BUILD)/signoff/mle_eco1 -j $(THREADS) || status=1; \
 	  $(MAKE) --no-print-directory -k eco1_views $(ECO1_CHECKS) || status=1; \
+	  $(MAKE) --no-print-directory fast || true; \
+	  $(SIGNOFF) run $(FAST_CONFIG) --out $(BUILD)/signoff/mle_fast -j $(THREADS) || status=1; \
+	  $(MAKE) --no-print-directory -k fast_views $(FAST_CHECKS) || status=1; \
 	  exit $$status
 
 # the flow's own slack and router figures at the last stage it reached
@@ -246,12 +257,13 @@ model:
 # full 63-step batches against the model, with the testbench's own drivers and checks
 FULL_LOOP_DIR ?= $(BUILD)/full_loop
 FULL_LOOP_BENCH ?= tb/mle_tb.sv
+FULL_LOOP_PERIOD_NS ?= 0.709
 full_loop:
 	@mkdir -p $(FULL_LOOP_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS) --top-module mle_tb --Mdir $(FULL_LOOP_DIR) \
 	  $(addprefix -I,$(RTL_INCLUDES)) $(FULL_LOOP_BENCH) $(wildcard tb/models/*.v) $(RTL_SOURCES) \
 	  > $(FULL_LOOP_DIR)/build.log 2>&1 || { tail -n 20 $(FULL_LOOP_DIR)/build.log; exit 1; }
-	$(FULL_LOOP_DIR)/Vmle_tb +test=full_loop +period_ns=0.709 | tee $(FULL_LOOP_DIR)/run.log | grep -E 'ended|FIGURE|BENCH'
+	$(FULL_LOOP_DIR)/Vmle_tb +test=full_loop +period_ns=$(FULL_LOOP_PERIOD_NS) | tee $(FULL_LOOP_DIR)/run.log | grep -E 'ended|FIGURE|BENCH'
 	grep -v '^- ' $(FULL_LOOP_DIR)/run.log | tail -n 1 | grep -qx 'BENCH PASS'
 
 # ECO 1 on the released layout
@@ -348,6 +360,76 @@ eco1_picture: $(ECO1_RESULTS)/6_final.odb
 eco1_views:
 	$(MAKE) --no-print-directory layout_views VIEW_LAYOUT=$(ECO1_RESULTS)/6_final VIEWS_DIR=$(ECO1_DIR)/views
 
+# speed grade 1.5 GHz
+# Release 1.1's function, the copy with eco/'s patches, laid out afresh with clk at 666 ps and
+# axil_clk at 1,332 ps, in release 1.1's outline with its pins. The grade's constraints are in
+# constraints/fast, its flow settings in flow/fast.mk, and its copy, synthesis and layout under
+# build/fast; release 1.0's and 1.1's sources, scripts and databases are never changed by it
+FAST_DIR := $(BUILD)/fast
+FAST_SRC := $(FAST_DIR)/src
+FAST_PATCHES := $(ECO1_PATCHES)
+FAST_SDC_DIR := constraints/fast
+FAST_SDCS := $(FAST_SDC_DIR)/flow.sdc $(FAST_SDC_DIR)/func.sdc
+FAST_DESIGN := $(FAST_DIR)/design.json
+FAST_CONFIG := signoff/mle_fast.toml
+FAST_PERIOD_NS := 0.666
+FAST_AXIL_PERIOD_NS := 1.332
+FAST_RTL_SOURCES = $(addprefix $(FAST_SRC)/,$(RTL_SOURCES))
+# routed cells, taps and end caps left out: the grade's repairs and hold buffers add to release
+# 1.0's 107,518, and a sign-off run of 107,552 cells took 18.3 GB of the machine's 47
+FAST_CELL_LIMIT := 120000
+
+$(FAST_DIR)/src.sha: FORCE
+	$(call content_stamp,$(FAST_PATCHES) $(FAST_SDCS) $(shell find $(ECO1_COPIED) -type f),patch --version | head -n 1)
+
+# the copy's constraints are the grade's, so that its synthesis reads them where release 1.0's
+# script looks
+$(FAST_SRC)/design.json: $(FAST_DIR)/src.sha
+	rm -rf $(FAST_SRC)
+	mkdir -p $(FAST_SRC)
+	cp -r --parents $(ECO1_COPIED) $(FAST_SRC)/
+	for patch in $(FAST_PATCHES); do patch -s -d $(FAST_SRC) -p1 < $$patch; done
+	cp $(FAST_SDCS) $(FAST_SRC)/constraints/
+
+$(FAST_DESIGN): $(FAST_SRC)/design.json scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py $< --root $(FAST_SRC) --clock clk=$(FAST_PERIOD_NS) --clock axil_clk=$(FAST_AXIL_PERIOD_NS) > $@
+
+include tools/fast.mk
+
+FAST_CHECKS ?= fast_vt_share fast_reset4 fast_layout_check fast_slice_check fast_scan_check fast_full_loop fast_equiv fast_lef_same
+
+.PHONY: fast_src fast_synth fast fast_flow_gate fast_bench fast_views fast_picture $(FAST_CHECKS)
+fast_src: $(FAST_DESIGN)
+fast_synth: $(FAST_NETLIST)
+
+fast_flow_gate:
+	$(PYTHON) scripts/flow_gate.py $(FAST_LOGS) --pending signoff/pending --key-prefix fast_flow_ --cell-limit $(FAST_CELL_LIMIT)
+
+fast_bench: $(FAST_DESIGN)
+	$(SIGNOFF) run $(FAST_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/fast_ci -j $(THREADS)
+
+fast_vt_share: $(FAST_RESULTS)/6_final.odb.v
+	$(PYTHON) scripts/vt_share.py $< --max-slvt 32
+
+fast_reset4: $(FAST_DESIGN)
+	$(MAKE) --no-print-directory reset4 RESET4_RTL=$(FAST_SRC)/rtl RESET4_DIR=$(FAST_DIR)/reset4
+
+fast_scan_check: $(FAST_RESULTS)/6_final.odb.v
+	$(MAKE) --no-print-directory scan_check SCAN_NETLIST=$< CHECKS_DIR=$(FAST_DIR)/checks
+
+fast_full_loop: $(FAST_DESIGN)
+	$(MAKE) --no-print-directory full_loop FULL_LOOP_DIR=$(FAST_DIR)/full_loop FULL_LOOP_BENCH=$(FAST_SRC)/tb/mle_tb.sv \
+	  RTL_SOURCES="$(FAST_RTL_SOURCES)" RTL_INCLUDES=$(FAST_SRC)/rtl FULL_LOOP_PERIOD_NS=$(FAST_PERIOD_NS)
+
+fast_views:
+	$(MAKE) --no-print-directory layout_views VIEW_LAYOUT=$(FAST_RESULTS)/6_final VIEWS_DIR=$(FAST_DIR)/views \
+	  VIEW_SDC_DIR=$(FAST_SDC_DIR)
+
+# the grade's abstract against release 1.1's: the same size, and each pin of the same name with
+# the same shapes on the same layers
+fast_lef_same:
+	$(PYTHON) scripts/lef_same.py $(ECO1_DIR)/views/mle.lef $(FAST_DIR)/views/mle.lef
+
 # the RTL from an unknown state through both resets, in four states
 include tools/reset4.mk
 
@@ -363,7 +445,8 @@ include tests/mutants.mk
 # layout stage fails, the later ones count as failed without running it again. The flow runs to
 # the final layout, and flow_gate judges the figures it reached
 TEST_STEPS ?= model bench reset4 synth floorplan place cts grt route final flow_gate equiv early layout_check slice_check scan_check bad_inputs \
-  eco1_synth eco1 eco1_flow_gate eco1_equiv eco1_bench eco1_layout_check eco1_slice_check eco1_scan_check
+  eco1_synth eco1 eco1_flow_gate eco1_equiv eco1_bench eco1_layout_check eco1_slice_check eco1_scan_check \
+  fast_synth fast fast_flow_gate fast_equiv
 LAYOUT_STEPS := floorplan place cts grt route final eco1
 TEST_DIR := $(BUILD)/test
 
@@ -389,4 +472,4 @@ test:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD)/synth $(EQ_DIR) $(BUILD)/views $(BUILD)/signoff $(BUILD)/test $(PNR_WORK)
+	rm -rf $(BUILD)/synth $(EQ_DIR) $(BUILD)/views $(BUILD)/signoff $(BUILD)/test $(PNR_WORK) $(ECO1_DIR) $(FAST_DIR)

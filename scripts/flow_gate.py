@@ -9,7 +9,7 @@ import sys
 
 STAGES = ["floorplan", "globalplace", "detailedplace", "cts", "globalroute", "detailedroute", "finish"]
 
-# routed cells, taps and end caps left out
+# routed cells, taps and end caps left out; the plan's budget of one sign-off run
 CELL_LIMIT = 110000
 
 # figure, the first stage that answers for it, the pending key that covers a miss, and how a
@@ -81,8 +81,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("metrics", help="folder of the flow's metric files (*.json) and logs")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--key-prefix", default="flow_",
+                        help="the pending rows' prefix for this layout, in place of flow_ (fast_flow_ for the speed grade)")
+    parser.add_argument("--cell-limit", type=int, default=CELL_LIMIT,
+                        help="routed cells allowed, taps and end caps left out (default %(default)s)")
     parser.add_argument("--overflow", action="store_true", help="print the global route's overflow and stop")
     args = parser.parse_args()
+    globals()["CELL_LIMIT"] = args.cell_limit
 
     if args.overflow:
         path = os.path.join(args.metrics, GRT_LOG)
@@ -130,6 +135,7 @@ def main():
     rows = pending_rows(args.pending)
     judged = 0
     for name, first, row_key, missed in FIGURES:
+        row_key = args.key_prefix + row_key[len("flow_"):]
         if STAGES.index(stage) < STAGES.index(first):
             print("not yet %s: judged from %s on" % (name, first))
             continue

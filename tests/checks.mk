@@ -6,7 +6,7 @@ CHECKS_THREADS ?= 2
 BAD_DIR = $(CHECKS_DIR)/bad
 
 .PHONY: scan_check bad_inputs bad_scan bad_vt_share bad_flow_gate bad_reset4 bad_full_loop bad_floorplan bad_routed bad_slice bad_eco_cones
-.PHONY: bad_views bad_view_gds bad_view_lef bad_view_lib bad_view_spef
+.PHONY: bad_views bad_view_gds bad_view_lef bad_view_lib bad_view_spef bad_lef_same
 
 # $(call expect_failure,FOLDER,MESSAGES) passes only if the check run in FOLDER ended with a
 # non-zero status and its logs hold every one of the quoted extended regular expressions
@@ -204,7 +204,7 @@ BAD_VIEW_SDC ?= tests/cases/views/mle.sdc
 BAD_VIEW_SHIFT ?= a
 BAD_VIEW_DROP ?= y
 
-bad_views: bad_view_gds bad_view_lef bad_view_lib bad_view_spef
+bad_views: bad_view_gds bad_view_lef bad_view_lib bad_view_spef bad_lef_same
 
 # GDS: top cell renamed, the VSS label off M9, a square of M4 in the keep-out and the keep-out
 # drawn on 31/0, a layer outside the kit's table
@@ -263,6 +263,15 @@ bad_view_spef:
 	$(call run_status,$(BAD_DIR)/view_spef,$(call view_spef_check,ss,$(BAD_VIEW_NETLIST),$(BAD_DIR)/view_spef/truncated.spef))
 	$(call expect_failure,$(BAD_DIR)/view_spef,'^drivers without parasitics: [1-9]' \
 	  '^FAIL: SPEF .* [1-9][0-9]* loaded nets without full parasitics')
+
+# an abstract held to release 1.0's: one pin's shapes moved by a track, one pin renamed and the
+# size a row taller
+bad_lef_same: $(BAD_VIEW_LEF)
+	rm -rf $(BAD_DIR)/lef_same && mkdir -p $(BAD_DIR)/lef_same
+	$(PYTHON) tests/bad/lef_faults.py $(BAD_VIEW_LEF) $(BAD_DIR)/lef_same/faulty.lef
+	$(call run_status,$(BAD_DIR)/lef_same,$(PYTHON) scripts/lef_same.py $(BAD_VIEW_LEF) $(BAD_DIR)/lef_same/faulty.lef)
+	$(call expect_failure,$(BAD_DIR)/lef_same,'^FAIL size 304.668 x 203.310. where the reference is 304.668 x 203.040' '^FAIL pin s_axil_awaddr\[0\]: shapes' \
+	  '^FAIL pin m_axis_tdata\[0\] is missing' '^FAIL pin m_axis_tdata_renamed is not in the reference' '^LEF FAIL')
 
 bad_inputs: bad_scan bad_vt_share bad_flow_gate bad_reset4 bad_full_loop bad_floorplan bad_routed bad_slice bad_views bad_eco_cones
 
