@@ -10,7 +10,9 @@ PNR_WORK ?= $(CURDIR)/build/pnr
 PNR_INPUT ?= $(or $(SYNTH_NETLIST),build/synth/mle.v)
 PNR_SDC ?= constraints/flow.sdc
 PNR_FLOW := $(CURDIR)/flow
-PNR_CONFIG := $(PNR_FLOW)/config.mk
+PNR_CONFIG ?= $(PNR_FLOW)/config.mk
+# a variant's settings file includes config.mk, and every file of it is stamped
+PNR_CONFIG_FILES ?= $(PNR_CONFIG)
 PNR_RESULTS = $(PNR_WORK)/results/asap7/mle/base
 PNR_LOGS = $(PNR_WORK)/logs/asap7/mle/base
 PNR_REPORTS = $(PNR_WORK)/reports/asap7/mle/base
@@ -33,12 +35,13 @@ PNR_ROUTE_SECONDS ?= 2400
 PNR_ROUTE_ARGS = -droute_time_limit $(PNR_ROUTE_SECONDS) -drc_report_iter_step 5 -verbose 1
 PNR_MAKE += DETAILED_ROUTE_ARGS="$(PNR_ROUTE_ARGS)"
 
-PNR_HOOKS_FLOORPLAN = $(addprefix $(PNR_FLOW)/,outline.tcl floorplan.tcl scan_swap.tcl pdn.tcl pdn_open.tcl)
-PNR_HOOKS_PLACE = $(addprefix $(PNR_FLOW)/,slice_place.tcl place_post.tcl scan_stitch.tcl place_repair.tcl)
-PNR_HOOKS_CTS = $(addprefix $(PNR_FLOW)/,cts_pre.tcl cts_post.tcl)
-PNR_HOOKS_GRT = $(addprefix $(PNR_FLOW)/,global_route.tcl grt_post.tcl route_demand.tcl)
-PNR_HOOKS_ROUTE = $(addprefix $(PNR_FLOW)/,route_eco.tcl)
-PNR_HOOKS_FINISH = $(addprefix $(PNR_FLOW)/,final_pre.tcl)
+# a variant names its own hook files of each stage in PNR_EXTRA_HOOKS_<stage>
+PNR_HOOKS_FLOORPLAN = $(addprefix $(PNR_FLOW)/,outline.tcl floorplan.tcl scan_swap.tcl pdn.tcl pdn_open.tcl) $(PNR_EXTRA_HOOKS_FLOORPLAN)
+PNR_HOOKS_PLACE = $(addprefix $(PNR_FLOW)/,slice_place.tcl place_post.tcl scan_stitch.tcl place_repair.tcl) $(PNR_EXTRA_HOOKS_PLACE)
+PNR_HOOKS_CTS = $(addprefix $(PNR_FLOW)/,cts_pre.tcl cts_post.tcl) $(PNR_EXTRA_HOOKS_CTS)
+PNR_HOOKS_GRT = $(addprefix $(PNR_FLOW)/,global_route.tcl grt_post.tcl route_demand.tcl) $(PNR_EXTRA_HOOKS_GRT)
+PNR_HOOKS_ROUTE = $(addprefix $(PNR_FLOW)/,route_eco.tcl) $(PNR_EXTRA_HOOKS_ROUTE)
+PNR_HOOKS_FINISH = $(addprefix $(PNR_FLOW)/,final_pre.tcl) $(PNR_EXTRA_HOOKS_FINISH)
 
 .PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-finish pnr-check pnr-slice-check pnr-picture pnr-clean
 
@@ -58,7 +61,7 @@ pnr-finish: $(PNR_RESULTS)/6_final.odb
 PNR_STAMPS = $(PNR_WORK)/stamps
 PNR_KIT = $(FLOW_HOME)/Makefile \
   $(shell find $(FLOW_HOME)/scripts $(FLOW_HOME)/util $(FLOW_HOME)/platforms/asap7 -type f ! -name '*.pyc')
-pnr_stamp = $(call content_stamp,$(patsubst $(CURDIR)/%,%,$(1) $(PNR_STAMPS)/kit.sha $(PNR_CONFIG) $(PNR_SDC)), \
+pnr_stamp = $(call content_stamp,$(patsubst $(CURDIR)/%,%,$(1) $(PNR_STAMPS)/kit.sha $(PNR_CONFIG_FILES) $(PNR_SDC)), \
   echo threads $(PNR_THREADS)$(if $(2),; $(2)))
 
 $(PNR_STAMPS)/kit.sha: FORCE

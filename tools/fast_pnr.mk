@@ -1,0 +1,7 @@
+# the place-and-route tool's own settings for the speed grade, read by flow/fast.mk
+# The repairs price 1 % of the period at 1.1 to 2.5 % of cell area by default, and each stage of
+# the grade's first run ended its setup repair with room to spare (about 17,000 um2 free, as much
+# as the cells take) while the clock was missed. The outline is fixed, so area inside it costs
+# only cells and leakage: 1 % of the period is priced at 10 % of area instead, the low end of
+# what the tool gives for a core with room (runs/fast_2.rst)
+export PNR_AREA_PER_PERIOD = 10
