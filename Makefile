@@ -392,7 +392,8 @@ $(FAST_SRC)/design.json: $(FAST_DIR)/src.sha
 	cp $(FAST_SDCS) $(FAST_SRC)/constraints/
 
 $(FAST_DESIGN): $(FAST_SRC)/design.json scripts/eco_design.py
-	$(PYTHON) scripts/eco_design.py $< --root $(FAST_SRC) --clock clk=$(FAST_PERIOD_NS) --clock axil_clk=$(FAST_AXIL_PERIOD_NS) > $@
+	$(PYTHON) scripts/eco_design.py $< --root $(FAST_SRC) --clock clk=$(FAST_PERIOD_NS) --clock axil_clk=$(FAST_AXIL_PERIOD_NS) \
+	  --flow-config flow/fast.mk --flow-sdc $(FAST_SDC_DIR)/func.sdc > $@
 
 include tools/fast.mk
 

@@ -6,9 +6,12 @@ against the floorplan, timing budgets, clock and power plans, and the design's o
 faults that could be shown with a failing case were kept. Findings R1 to R13 come from the first
 review, S1 to S5 from the second, T1 to T5 from the review of the revised floorplan (west stacks
 back to back, columns sized by row area, the supply mesh over the keep-out), U1 to U4 from the
-review of the 10 um channels that followed it, and V1 to V3 from the review of ECO 1 (eco1.rst),
+review of the 10 um channels that followed it, V1 to V3 from the review of ECO 1 (eco1.rst),
 which worked clears through each cycle of the command path and each reset, the scan chain lengths
-and the new paths before the ECO was written. The plan in plan.rst and interface.rst includes every fix.
+and the new paths before the ECO was written, and W1 to W4 from the review of the 1.5 GHz grade's
+plan (fast.rst), which worked the worst path of each class, hold at FF, the SRAM paths, the port
+budgets, scan shift, the drop and the SLVT share through the sign-off's reports of the grade's
+first layout (runs/fast_1.rst). The plans in plan.rst, interface.rst and fast.rst include every fix.
 
 Bench runs are runs of ``tb/mle_tb.sv`` with the plusarg shown. R1 and R4 in the last column are
 the assertions in ``rtl/mle_sequencer.v``, active in every bench run. Flow runs are named by their
@@ -314,3 +317,44 @@ record in ``runs/``, and a record that does not exist yet is marked "to be run".
        0 and 1 in its reason.
      - fixed
      - Sign-off ``structure`` of ``mle_eco1``.
+   * - W1
+     - Release 1.0's routed ECO takes every cell of a failing path to the low threshold, the launch
+       clock's buffers too. On the grade's first layout 154 clock buffers were SLVT, port
+       registers stood up to 58.2 ps from the mean clock latency at SS (36 of 400 over the 33.3 ps
+       allowed) and the sign-off's clocks check failed.
+     - high
+     - The grade's routed ECO holds every driver of a clock net (dont_touch) through release 1.0's
+       swaps and its own routed repair, as ECO 1 does. Port skew is one of the grade's targets.
+     - fixed in the flow
+     - Sign-off ``clocks`` of ``mle_fast`` (port skew, clock slew); ``runs/fast_3.rst``.
+   * - W2
+     - With the input register's clock branch swapped and the macro's own clock buffer not, the
+       SRAM's clock came 15 ps after its write data register's, and
+       ``g_bank[5].u_bank.g_macro[0].wdata_q[33]`` to ``wd_in[33]`` held by +4.7 ps at FF, against
+       a macro model that is typical only. 36 SRAM pins had under 10 ps. The plan said the SRAM
+       inputs keep their 50 ps hold buffers, which holds only while the tree is left alone.
+     - high
+     - W1's fix keeps the SRAM clocks ahead of their input registers, as ``cts_post.tcl`` places
+       them. The routed repair aims at release 1.0's hold margin of 10 ps, not 5.
+     - fixed in the flow
+     - Sign-off ``slack`` (hold at FF, TT and SS) of ``mle_fast``; ``runs/fast_3.rst``.
+   * - W3
+     - Two data pins of lane 2's result register were over the 320 ps slew limit at SS (338.7 ps),
+       at the end of a 274 um net from one buffer. Release 1.0's ECO can only swap threshold or go
+       one drive size up, and the plan had no step for long nets.
+     - medium
+     - The grade's routed repair works to a slew aim of 300 ps, which its repair of limits meets
+       by buffering and routing those nets again; both pins had over 120 ps of setup to spare.
+     - fixed in the flow
+     - Sign-off ``electrical`` of ``mle_fast``; ``runs/fast_3.rst``.
+   * - W4
+     - The plan's third measure for the add/subtract units (registered copies of the decoded
+       operation) claimed equivalence with release 1.1's RTL, but the grade's equivalence check
+       compares the netlist with the grade's own copy of the sources, and its register pairing
+       cannot pair registers that release 1.1 lacks.
+     - medium
+     - The measure was not needed (W1 to W3 and the first two measures closed the class) and is
+       not in the grade. Were it taken, it would need its own proof between the two RTLs.
+     - closed, measure not taken
+     - ``make fast_equiv`` proves the grade's routed netlist equal to release 1.1's patched RTL,
+       which the grade's copy holds unchanged; ``runs/fast_3.rst``.

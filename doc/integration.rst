@@ -12,9 +12,12 @@ Views
 
 ``make views`` writes the hand-off views of both releases and reads each one back: those of release
 1.0's final layout to ``build/views/``, and those of release 1.1, the layout of ECO 1, to
-``build/eco1/views/``. It takes the layouts as they stand and never rebuilds them. ``make
-signoff`` runs it after each layout and its sign-off. Both releases have the same outline, pins,
-keep-out and supply grid, so the abstracts differ only inside the obstructions.
+``build/eco1/views/``. ``make fast_views`` writes those of the 1.5 GHz grade to
+``build/fast/views/``, with the grade's constraints. They take the layouts as they stand and never
+rebuild them. ``make signoff`` runs them after each layout and its sign-off. Both releases and the
+grade have the same outline, pins, keep-out and supply grid, so the abstracts differ only inside
+the obstructions; ``make fast_lef_same`` holds the grade's abstract to release 1.1's size and to
+each pin's direction, use and shapes.
 
 ================================  ==============================================================
 File                              Content
@@ -92,13 +95,16 @@ copy of its view.
 
 On both releases' layouts every view is built and every read-back passes (``runs/views_1.rst``):
 
-==================================  ===============  ===============  ===============  ===============
-Figure                              1.0 at SS        1.0 at FF        1.1 at SS        1.1 at FF
-==================================  ===============  ===============  ===============  ===============
-Largest model difference            1.3 ps           0.6 ps           1.3 ps           0.6 ps
-Ports compared                      405              405              405              405
-Loaded nets without parasitics      0                0                0                0
-==================================  ===============  ===============  ===============  ===============
+==================================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                              1.0 SS      1.0 FF      1.1 SS      1.1 FF      1.5 GHz SS  1.5 GHz FF
+==================================  ==========  ==========  ==========  ==========  ==========  ==========
+Largest model difference            1.3 ps      0.6 ps      1.3 ps      0.6 ps      0.9 ps      0.4 ps
+Ports compared                      405         405         405         405         405         405
+Loaded nets without parasitics      0           0           0           0           0           0
+==================================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The 1.5 GHz grade's figures are those of its layout in ``runs/fast_3.rst``, whose abstract has
+release 1.1's size and every one of its 409 pins with the same shapes.
 
 The GDS has no shape on M1 to M7 in the keep-out square and no layer outside the kit's table, and
 the abstract leaves the square open on M1 to M7 and the mesh opening open on M8 and M9. The SRAM
