@@ -31,3 +31,19 @@ mle_eco1,setup_slack_ns,0.028145
 mle_eco1,synth_cells,90177
 mle_eco1,timed_endpoints,92694
 mle_eco1,wire_length_um,1.47297e+06
+mle_fast,bench_lanes,3
+mle_fast,bench_step_cycles,49248
+mle_fast,cell_area_um2,16300.5
+mle_fast,core_area_um2,61859.8
+mle_fast,die_area_um2,61859.8
+mle_fast,excepted_endpoints,75
+mle_fast,exceptions,12
+mle_fast,hold_slack_ns,0.007137
+mle_fast,lane_cycles_per_step,147744
+mle_fast,max_delays_ns,1.998
+mle_fast,period_ns,0.666
+mle_fast,power_mw,152.692
+mle_fast,setup_slack_ns,0.012213
+mle_fast,synth_cells,89765
+mle_fast,timed_endpoints,92644
+mle_fast,wire_length_um,1.46567e+06
