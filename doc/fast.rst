@@ -163,3 +163,30 @@ fails on ``make bad_lef_same``). ``make signoff`` signs off ``mle``, ``mle_eco1`
 in turn; ``signoff/mle_fast.toml``'s ``[frozen]`` table starts from release 1.1's final layout and
 keeps its pins, their order and the outline. Each layout run of the grade is in ``runs/``, and
 its whole sign-off in ``runs/signoff.csv``.
+
+
+Results
+-------
+
+The first two measures and the review's fixes closed the grade without restructured RTL
+(``runs/fast_2.rst``, ``runs/fast_3.rst``). The price of speed closed the add/subtract class before
+routing (+2.4 ps at global route, against -105.4 in the study) and left 3,357 fewer hold buffers.
+The routed ECO holds the 1,450 drivers of the clock nets, so that port registers stay within
+10.6 ps of the mean latency, and its routed repair added 27 cells.
+
+=================================  ===============  ===============  ===============
+Figure                             Limit            Study (fast_1)   Grade (fast_3)
+=================================  ===============  ===============  ===============
+setup WNS at SS, func              0                -21.9 ps         +12.2 ps
+hold WNS at FF                     0                +3.8 ps          +7.1 ps
+port-register skew at SS           33.3 ps          58.2 ps          10.6 ps
+pins over the slew limit           0                2                0
+SLVT share                         32%              21.2%            19.5%
+routed cells                       120,000          110,439          106,610
+power at the workload                               not run          152.7 mW
+static drop, VDD / VSS             3%               not run          2.42% / 1.66%
+global-route overflow              0                1,326            1,355 (listed)
+=================================  ===============  ===============  ===============
+
+Sign-off figures of the grade are from its whole sign-off (``runs/signoff_8.rst``), those of the
+study from its partial one (``runs/fast_1.rst``).

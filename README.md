@@ -4,7 +4,8 @@
 each signature of a batch of four it returns, as one Fp12 element in Montgomery form, the product of
 the Miller loops of (hashed message, public key) and (signature, negated generator), from line
 coefficients that are loaded once. It is one flat ASAP7 macro with 18 `fakeram_256x128` SRAMs and
-three Montgomery lanes, targeted at 1.41 GHz (709 ps) at SS, 0.63 V, 100 C, with hold met at FF.
+three Montgomery lanes, targeted at 1.41 GHz (709 ps) at SS, 0.63 V, 100 C, with hold met at FF,
+and in a second speed grade at 1.5 GHz (666 ps) in the same outline and pins.
 
 ![routed layout](doc/routed.png)
 
@@ -13,7 +14,23 @@ edge, the west pair back to back, the compute field between the west and east bl
 keep-out square a third of the way in and a quarter up, the south band below. The placed layout is
 in doc/placed.png.
 
-**Release 1.1. The design is signed off.** Release 1.1 adds the CLEAR_BATCHES command and the
+**Release 1.2. Both speed grades are signed off.** Release 1.2 adds the 1.5 GHz grade of release
+1.1 (doc/fast.rst): release 1.1's function laid out afresh with `clk` at 666 ps and `axil_clk` at
+1,332 ps, in release 1.1's outline with its pins in the same order, so that the chip can take either
+grade in the same place. The grade is a variant of its own (constraints/fast, flow/fast.mk and two
+hooks in tools/), and releases 1.0 and 1.1 still rebuild byte for byte. A study of release 1.0's
+flow at 666 ps (runs/fast_1.rst) found one class that missed once routed, the add/subtract units'
+first stage behind the operation decode, and the plan's review found that release 1.0's routed ECO
+moved the clock tree (doc/design_review.rst, W1 to W4). The grade's layout prices speed higher in
+its repairs and adds a routed repair that holds the clock tree (runs/fast_2.rst, runs/fast_3.rst),
+with no change to the RTL. Its whole sign-off ends SIGNOFF PASS in both modes at SS, TT and FF, with +12.2 ps of setup at SS
+and +7.1 ps of hold at FF, and with pins, pin order and outline frozen against release 1.1
+(runs/signoff_8.rst), and the project's checks and the read-back of its views pass on it
+(runs/fast_3.rst). doc/fast_placed.png and doc/fast_routed.png show
+its layout. Release 1.2 is commit 4545416 (tag v1.2). Its layout figures come from the flow of
+commit 10c246a (runs/fast_3.rst), and the whole sign-off ran on that layout at commit 6b4b8b4.
+
+**Release 1.1.** Release 1.1 adds the CLEAR_BATCHES command and the
 REVISION field (doc/interface.rst) as ECO 1 on release 1.0's routed layout (doc/eco1.rst). The RTL
 and layout scripts of release 1.0 are unchanged and `make` still builds its database byte for byte.
 The change is a patch in eco/, applied to a copy under build/, and the ECO is a scripted stage on
@@ -35,38 +52,40 @@ each SRAM at 5.9 mW rather than 2 mW.
 
 ## Targets and results
 
-| Target | Limit | Release 1.0 | Release 1.1 (ECO 1) | Source |
-|---|---|---|---|---|
-| Function | bit-exact against the model | all nine testbench runs pass; three 63-step batches exact | all ten runs pass, with clear_batches; three 63-step batches exact | sign-off bench, `make full_loop`, `make eco1_full_loop` |
-| Throughput | at most 190,000 / LANES = 63,333 cycles a loop step | 49,248 (workload, loop length 2); 52,076 (full loop) | 49,248; 52,076 | testbench FIGURE lines |
-| Synthesized cells | about 90,000 | 89,948 (LANES = 3) | 90,195 for the patched copy, whose cones of the change hold 177 cells | runs/synth_2.rst, runs/eco1_1.rst |
-| Outline | 1.5:1 at 62% starting utilization, frozen with the RTL | 304.67 x 203.04 um, 62.0% | unchanged (frozen check) | `make layout_check`, `make eco1_layout_check` |
-| ECO cells added | at most 195 (from the cones) | | 120 | runs/signoff_6.rst (frozen) |
-| ECO nets rerouted | at most 615 (from the cones) | | 344 | runs/signoff_6.rst (frozen) |
-| Frozen layout | pins, pin order, outline, placement and clock tree of release 1.0 | | 0 changes each; 86 removed cells and 4 new sinks listed | runs/signoff_6.rst |
-| Setup at SS | no negative slack | +28.1 ps (func); +3.55 ns (shift) | +28.1 ps; +3.55 ns | runs/signoff_4.rst, runs/signoff_6.rst |
-| Hold at FF, TT and SS | no negative slack | +7.7 ps at FF, +14.5 at TT, +18.4 at SS | +6.7 ps at FF, +14.5 at TT, +18.4 at SS | runs/signoff_4.rst, runs/signoff_6.rst |
-| Global-route overflow | none | 1,765 tracks, closed by detailed routing (listed in signoff/pending) | the same global route, kept by the ECO | runs/route_5.rst |
-| Router violations | none | 0 | 0 | sign-off routing, `make eco1_flow_gate` |
-| LVS and rule decks | no class of error beyond a stock block's | no short or open; no rule-deck violation outside the stock classes | the same | sign-off lvs and drc |
-| Slew, load | 320 ps | no pin over; worst 304.6 ps at SS | no pin over; worst 304.6 ps | sign-off electrical |
-| Clock slew, skew | 60 ps at every clock pin; port registers within 30 ps | 48.2 ps worst; 25.0 ps at port registers (SS) | 48.2 ps; 25.0 ps | sign-off clocks |
-| Routed cells | under about 110,000 | 107,518 (taps, fill and end caps left out) | 107,552 | sign-off, `make eco1_vt_share` |
-| SLVT share | at most 32% of cells | 11.6% | 11.6% | `make vt_share`, `make eco1_vt_share` |
-| Slice placement | 95% within 2 um after routing, none out of its column | 12,583 of 12,583 within 2 um | 12,583 of 12,583 | `make slice_check`, `make eco1_slice_check` |
-| Scan chains | every chain shifts on the final netlist; clk chains within one flop | 16 chains, 21,347 flops | 16 chains, 21,351 flops | `make scan_check`, `make eco1_scan_check` |
-| Static IR drop | 3% per rail | 2.26% VDD, 1.51% VSS | 2.26% VDD, 1.51% VSS | sign-off ir |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | 99.8%, 99.7% on the patched copy | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 on the patched copy | runs/mutants.rst, runs/signoff_6.rst |
-| Equivalence | last netlist of the flow proved equal to the RTL | routed netlist proved | routed netlist proved equal to the patched RTL | `make equiv`, `make eco1_equiv` |
-| Timing models | read back within 3 ps of the block at every port | 1.3 ps at SS, 0.6 ps at FF | 1.3 ps at SS, 0.6 ps at FF | `make views`, runs/views_1.rst |
-| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF PASS | SIGNOFF PASS | runs/signoff_4.rst, runs/signoff_6.rst, runs/signoff_7.rst (clean checkout) |
+| Target | Limit | Release 1.0 | Release 1.1 (ECO 1) | 1.5 GHz grade (release 1.2) | Source |
+|---|---|---|---|---|---|
+| Core clock at SS | 709 ps (1.41 GHz); 666 ps (1.5 GHz) for the faster grade, `axil_clk` at twice the period | 709 ps | 709 ps | 666 ps | constraints/flow.sdc, constraints/fast/flow.sdc |
+| Function | bit-exact against the model | all nine testbench runs pass; three 63-step batches exact | all ten runs pass, with clear_batches; three 63-step batches exact | all ten runs pass at 666 ps; three 63-step batches exact | sign-off bench, `make full_loop`, `make eco1_full_loop`, `make fast_full_loop` |
+| Throughput | at most 190,000 / LANES = 63,333 cycles a loop step | 49,248 (workload, loop length 2); 52,076 (full loop) | 49,248; 52,076 | 49,248; 52,076 (cycles, as the 1.41 GHz grade) | testbench FIGURE lines |
+| Synthesized cells | about 90,000 | 89,948 (LANES = 3) | 90,195 for the patched copy, whose cones of the change hold 177 cells | 89,783 at 666 ps from the patched copy | runs/synth_2.rst, runs/eco1_1.rst, runs/fast_1.rst |
+| Outline | 1.5:1 at 62% starting utilization, frozen with the RTL | 304.67 x 203.04 um, 62.0% | unchanged (frozen check) | release 1.1's (frozen check) | `make layout_check`, `make eco1_layout_check`, `make fast_layout_check` |
+| ECO cells added | at most 195 (from the cones) | | 120 |  | runs/signoff_6.rst (frozen) |
+| ECO nets rerouted | at most 615 (from the cones) | | 344 |  | runs/signoff_6.rst (frozen) |
+| Frozen layout | pins, pin order, outline, placement and clock tree of release 1.0 | | 0 changes each; 86 removed cells and 4 new sinks listed | pins, pin order and outline of release 1.1: 0 changes each | runs/signoff_6.rst, runs/signoff_8.rst |
+| Setup at SS | no negative slack | +28.1 ps (func); +3.55 ns (shift) | +28.1 ps; +3.55 ns | +12.2 ps at 666 ps (func); +3.56 ns (shift) | runs/signoff_4.rst, runs/signoff_6.rst, runs/signoff_8.rst |
+| Hold at FF, TT and SS | no negative slack | +7.7 ps at FF, +14.5 at TT, +18.4 at SS | +6.7 ps at FF, +14.5 at TT, +18.4 at SS | +7.1 ps at FF, +15.0 at TT, +22.0 at SS | runs/signoff_4.rst, runs/signoff_6.rst, runs/signoff_8.rst |
+| Global-route overflow | none | 1,765 tracks, closed by detailed routing (listed in signoff/pending) | the same global route, kept by the ECO | 1,355 tracks, closed by detailed routing (listed) | runs/route_5.rst, runs/fast_3.rst |
+| Router violations | none | 0 | 0 | 0 | sign-off routing, `make eco1_flow_gate`, `make fast_flow_gate` |
+| LVS and rule decks | no class of error beyond a stock block's | no short or open; no rule-deck violation outside the stock classes | the same | the same | sign-off lvs and drc |
+| Slew, load | 320 ps | no pin over; worst 304.6 ps at SS | no pin over; worst 304.6 ps | no pin over; worst 278.5 ps | sign-off electrical |
+| Clock slew, skew | 60 ps at every clock pin; port registers within 30 ps | 48.2 ps worst; 25.0 ps at port registers (SS) | 48.2 ps; 25.0 ps | 46.4 ps; 10.6 ps | sign-off clocks |
+| Routed cells | under about 110,000; 120,000 for the faster grade | 107,518 (taps, fill and end caps left out) | 107,552 | 106,610 | sign-off, `make eco1_vt_share`, `make fast_vt_share` |
+| SLVT share | at most 32% of cells | 11.6% | 11.6% | 19.5% | `make vt_share`, `make eco1_vt_share`, `make fast_vt_share` |
+| Slice placement | 95% within 2 um after routing, none out of its column | 12,583 of 12,583 within 2 um | 12,583 of 12,583 | 12,583 of 12,583 | `make slice_check`, `make eco1_slice_check`, `make fast_slice_check` |
+| Scan chains | every chain shifts on the final netlist; clk chains within one flop | 16 chains, 21,347 flops | 16 chains, 21,351 flops | 16 chains, 21,351 flops | `make scan_check`, `make eco1_scan_check`, `make fast_scan_check` |
+| Static IR drop | 3% per rail | 2.26% VDD, 1.51% VSS | 2.26% VDD, 1.51% VSS | 2.42% VDD, 1.66% VSS at 152.7 mW | sign-off ir |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | 99.8%, 99.7% on the patched copy | 99.8%, 99.7% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 on the patched copy | 26 of 30, 17 of 20 | runs/mutants.rst, runs/signoff_6.rst, runs/signoff_8.rst |
+| Equivalence | last netlist of the flow proved equal to the RTL | routed netlist proved | routed netlist proved equal to the patched RTL | routed netlist proved equal to the patched RTL | `make equiv`, `make eco1_equiv`, `make fast_equiv` |
+| Timing models | read back within 3 ps of the block at every port | 1.3 ps at SS, 0.6 ps at FF | 1.3 ps at SS, 0.6 ps at FF | 0.9 ps at SS, 0.4 ps at FF | `make views`, runs/views_1.rst, `make fast_views`, runs/fast_3.rst |
+| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | runs/signoff_4.rst, runs/signoff_6.rst, runs/signoff_7.rst (clean checkout), runs/signoff_8.rst |
 
 The layout and sign-off figures of release 1.0 come from the flow of commit a039baf on the frozen
 RTL (runs/route_5.rst, runs/signoff_4.rst), those of release 1.1 from the ECO stage of commit
 f864745 on that layout (runs/eco1_2.rst, runs/signoff_6.rst), the others from the runs that the
 source column names. The clean-checkout sign-off of commit bd51b81 gave every one of these figures
-again (runs/signoff_7.rst).
+again (runs/signoff_7.rst). The faster grade's come from its layout of commit 10c246a
+(runs/fast_3.rst) and its whole sign-off (runs/signoff_8.rst).
 
 ## Status
 
@@ -80,10 +99,14 @@ and the hand-off views with their read-backs (`make views`). A timing ECO on the
 (flow/route_eco.tcl) moves the cells of paths with under 15 ps of setup to the low threshold
 voltage, which keeps every wire, and sizes up the one slew driver that the swap leaves over.
 Release 1.1 closes ECO 1: the interface and its review, the RTL and testbench patches, the ECO
-stage on the routed layout, its frozen check and goals, its sign-off, checks and views.
+stage on the routed layout, its frozen check and goals, its sign-off, checks and views. Release 1.2
+closes the 1.5 GHz grade: the study by path class, the plan and its review, the grade's layout in
+release 1.1's outline and pins with a routed repair that holds the clock tree, its sign-off, checks
+and views. No class needed restructured RTL.
 
 Open: global routing leaves 1,765 tracks of overflow, over the east block's west edge and beside
-the keep-out, which detailed routing closes with no violation (signoff/pending). The power and drop
+the keep-out, which detailed routing closes with no violation (signoff/pending); the 1.5 GHz
+grade's global route leaves 1,355 in the same places, also closed by detailed routing. The power and drop
 figures rest on the SRAM's typical-only model, with each SRAM at its Liberty power plus the 2 mW of
 the limits (5.9 mW), and are estimates.
 
@@ -99,7 +122,8 @@ tools that tools/README.rst lists with the step each one runs.
                      # against signoff/pending, equivalence, early sign-off, the floorplan, slice
                      # and scan checks, every project check on a bad input, and for ECO 1 its
                      # synthesis, layout stage, flow figures, equivalence, bench with coverage,
-                     # mutants and the frozen check, and its floorplan, slice and scan checks;
+                     # mutants and the frozen check, and its floorplan, slice and scan checks,
+                     # and the 1.5 GHz grade's synthesis, layout, flow figures and equivalence;
                      # ends on "N passed, M failed"
     make synth       # netlist in build/synth
     make place       # floorplan and placement in build/pnr
@@ -109,16 +133,24 @@ tools that tools/README.rst lists with the step each one runs.
     make full_loop   # three 63-step batches against the model (eco1_full_loop on the patched copy)
     make views       # hand-off views of both releases, in build/views and build/eco1/views:
                      # GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC, each read back
+    make fast        # the 1.5 GHz grade: release 1.1's function synthesized at 666 ps and laid
+                     # out afresh, in build/fast/pnr
+    make fast_views  # the grade's hand-off views, in build/fast/views, each read back
     make signoff     # from a clean checkout: release 1.0's layout, its whole sign-off, views and
                      # project checks (vt_share, reset4, layout_check, slice_check, scan_check,
-                     # full_loop, equiv, bad_inputs), then the same for ECO 1 (mle_eco1)
+                     # full_loop, equiv, bad_inputs), then the same for ECO 1 (mle_eco1) and
+                     # for the 1.5 GHz grade (mle_fast, with fast_lef_same)
 
 Release 1.0 is built by `make final` from this checkout or from tag v1.0, and gives the same
 database. Release 1.1 is built by `make eco1`, which applies eco/rtl.patch and eco/tb.patch to a
 copy in build/eco1/src, synthesizes it, takes the cones of eco/changed_registers.txt and of the new
 registers into release 1.0's final database with eco/layout.tcl, and runs the final stage on it.
 `make eco1_frozen` regenerates signoff/mle_eco1_frozen.toml from the ECO's report, and
-`make eco1_picture` draws doc/eco1.png.
+`make eco1_picture` draws doc/eco1.png. The 1.5 GHz grade is built by `make fast`, which applies
+the same patches to a copy in build/fast/src with the grade's constraints (constraints/fast),
+synthesizes it at 666 ps and runs every layout stage with flow/fast.mk in build/fast/pnr; `make
+fast_picture` draws its placed and routed pictures, and `make fast_classes` lists a stage's setup
+misses by class (doc/fast.rst).
 
 From a clean checkout of commit 49e7ad9 with an empty home folder, `.ci/run` (`make test`) took 38
 minutes beside a sign-off on the same machine and ended "25 passed, 0 failed"; both releases'
@@ -139,7 +171,7 @@ in `$FLOW_HOME`, the version of the place-and-route tool and the thread count (`
 the whole layout. Each stage also reads the inputs below.
 
 | Stage | Target | Also reruns when this changes |
-|---|---|---|
+|---|---|---|---|---|---|
 | netlist load | | the synthesized netlist in build/synth |
 | floorplan | `make floorplan` | the loaded netlist, or flow/outline.tcl, floorplan.tcl, scan_swap.tcl, pdn.tcl or pdn_open.tcl |
 | placement | `make place` | the floorplan, or flow/slice_place.tcl, place_post.tcl, scan_stitch.tcl or place_repair.tcl |
@@ -155,18 +187,18 @@ gives the details.
 ## Contents
 
 | Folder | Contents |
-|---|---|
-| doc/ | specification (plan.rst), ports and registers (interface.rst), ECO 1 (eco1.rst), review table (design_review.rst), integration notes |
+|---|---|---|---|---|---|
+| doc/ | specification (plan.rst), ports and registers (interface.rst), ECO 1 (eco1.rst), the 1.5 GHz grade (fast.rst), review table (design_review.rst), integration notes |
 | model/ | Python reference model and the generator of tests/cases/ |
 | gen/ | schedule generator; writes rtl/mle_schedule.v and checks it against the model |
 | rtl/ | the design, one module per file |
 | tb/ | top-level testbench and simulation models |
 | tests/ | unit tests, the four-state reset check, test vectors, the checks' bad inputs, and the comparison and model checks of the surviving mutants (tests/mutants.mk, outside CI) |
 | eco/ | ECO 1: the RTL and testbench patches, the changed registers, the layout ECO script and its picture script |
-| constraints/ | func, shift and flow constraints |
-| flow/ | floorplan, power grid, scan, slice placement, clock tree and check scripts |
+| constraints/ | func, shift and flow constraints; the 1.5 GHz grade's func and flow constraints in constraints/fast |
+| flow/ | floorplan, power grid, scan, slice placement, clock tree and check scripts; the 1.5 GHz grade's settings (fast.mk) |
 | tools/ | synthesis script and the make includes of the tools |
-| signoff/ | sign-off configurations of both releases, locked limits and the pending list |
+| signoff/ | sign-off configurations of both releases and of the 1.5 GHz grade, locked limits and the pending list |
 | runs/ | run table and records |
 
 The design is one flat level, so there is no timing across levels to check, and no script for it.
