@@ -27,8 +27,9 @@ with no change to the RTL. Its whole sign-off ends SIGNOFF PASS in both modes at
 and +7.1 ps of hold at FF, and with pins, pin order and outline frozen against release 1.1
 (runs/signoff_8.rst), and the project's checks and the read-back of its views pass on it
 (runs/fast_3.rst). doc/fast_placed.png and doc/fast_routed.png show
-its layout. Release 1.2 is commit 4545416 (tag v1.2). Its layout figures come from the flow of
-commit 10c246a (runs/fast_3.rst), and the whole sign-off ran on that layout at commit 6b4b8b4.
+its layout. Release 1.2 is commit 6712aa9 (tag v1.2). Its layout figures come from the flow of
+commit 10c246a with the grade's settings file as 6712aa9 commits it (runs/fast_3.rst), and the whole
+sign-off ran on that layout (runs/signoff_8.rst).
 
 **Release 1.1.** Release 1.1 adds the CLEAR_BATCHES command and the
 REVISION field (doc/interface.rst) as ECO 1 on release 1.0's routed layout (doc/eco1.rst). The RTL
