@@ -111,18 +111,24 @@ the abstract leaves the square open on M1 to M7 and the mesh opening open on M8 
 macro has only a typical timing model, which the models derate as the sign-off does, so figures that
 depend on it are estimates. The views are those of the signed-off layout.
 
-==============================  ========================================================
-Figure                          Value
-==============================  ========================================================
-Width x height                  304.67 x 203.04 um (fixed at RTL freeze)
-Cell count, routed              107,518 (fill, taps and end caps left out)
-Power at the workload           145.2 mW (typical corner)
-``clk`` insertion delay         264 ps at SS, 199 ps at TT, 163 ps at FF (mean)
-``axil_clk`` insertion delay    249 ps at SS, 190 ps at TT, 158 ps at FF (mean)
-==============================  ========================================================
+==============================  ====================================  ====================================
+Figure                          1.41 GHz (release 1.0)                1.5 GHz grade
+==============================  ====================================  ====================================
+Width x height                  304.67 x 203.04 um (fixed at RTL      the same
+                                freeze)
+Cell count, routed              107,518 (fill, taps and end caps      106,610
+                                left out)
+Power at the workload           145.2 mW (typical corner)             152.7 mW
+``clk`` insertion delay         264 ps at SS, 199 ps at TT, 163 ps    296 ps at SS, 214 ps at TT, 170 ps
+                                at FF (mean)                          at FF
+``axil_clk`` insertion delay    249 ps at SS, 190 ps at TT, 158 ps    285 ps at SS, 211 ps at TT, 166 ps
+                                at FF (mean)                          at FF
+==============================  ====================================  ====================================
 
 The figures come from the released layout of ``runs/route_5.rst`` and its sign-off
-(``runs/signoff_4.rst``).
+(``runs/signoff_4.rst``), and from the grade's layout of ``runs/fast_3.rst`` and its sign-off
+(``runs/signoff_8.rst``). The grade's clock arrives about 32 ps later than release 1.0's at SS,
+so a chip that takes either grade in the same place balances its tree to the grade it uses.
 
 Pins
 ----

@@ -47,6 +47,13 @@ Sign-off of the layout
   every corner: +3.8 ps at FF, +10.0 at TT, +12.5 at SS. Setup at TT +124.8 ps, at FF +167.3.
 - electrical: two pins over the 320 ps slew limit at SS, both data inputs of lane 2's result
   register (``r_q[10]`` 338.7 ps, ``r_q[66]`` 333.8 ps), one of them also at TT (322.6 ps).
+- clocks: fail. Port registers up to 58.2 ps off the mean ``clk`` latency at SS (36 of 400 over
+  the 33.3 ps allowed; 35 at TT, 11 at FF), and five bank address registers' clock pins at 66.2 ps
+  of slew at TT (limit 60).
+- sdc: pass.
+
+Power and the static drop were not run on this layout: its timing already failed, and the grade's
+are in ``runs/signoff_8.rst``.
 
 The sign-off reads the setup of the worst path 6.0 ps better than the flow's extraction (release
 1.0: 11.2 ps).

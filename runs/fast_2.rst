@@ -38,7 +38,9 @@ and the routed layout holds 3,357 fewer hold buffers (5,636 against 8,993).
 Sign-off
 --------
 
-``signoff run signoff/mle_fast.toml --only slack,electrical,clocks``: all three pass.
+``signoff run signoff/mle_fast.toml --only slack,electrical,clocks``: all three pass. Power and the
+static drop were not run on this layout, which fast_3 replaced; the grade's are in
+``runs/signoff_8.rst``.
 
 ======================  ==========  ==========  ==========
 Figure                  SS          TT          FF

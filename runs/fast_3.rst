@@ -5,7 +5,8 @@ The review of the plan (doc/design_review.rst, W1 to W3) showed on the study's l
 release 1.0's routed ECO takes the launch clock's buffers of a failing path to the low threshold:
 154 clock buffers were SLVT there, port registers stood up to 58.2 ps off the mean latency at SS,
 and an SRAM's clock came 15 ps after its write data register's. fast_2 kept that swap. fast_3
-changes only the grade's routed ECO (commit 10c246a), so it restarts from fast_2's global route:
+changes only the grade's routed ECO (commit 10c246a, with the grade's settings file as 6712aa9
+commits it), so it restarts from fast_2's global route:
 
 - every driver of a clock net (1,450 cells: buffers, clock gates, the SRAM clock buffers and
   ``axil_clk``'s delay chain) is held through release 1.0's swaps and the routed repair;

@@ -295,3 +295,8 @@ name, so the testbench keeps to the ports and the survivor stays listed. The
 all-modules group therefore stays exactly at its bar. The harness above covers the release 1.0
 survivors only and was not run on the patched copy.
 
+
+The 1.5 GHz grade's sign-off draws from the same patched copy and gets the same draw
+(``runs/signoff_8.rst``): 26 of 30 and 17 of 20, with survivors 1, 7, 10 and 27 of the all-modules
+group and 90, 99 and 104 of the control group, each as above. Its bench runs at 666 ps, which changes
+no cycle of the design, so none of them is reached there either.
