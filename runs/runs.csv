@@ -45,3 +45,5 @@ ci_clean_4,2026-12-27,49e7ad9,test,17,0,9,1765,0,107880,,clean clone running .ci
 fast_1,2026-12-27,967c41a,final,-28,-91,5,1326,0,110439,,study of the 1.5 GHz grade: release 1.0's flow unchanged on the patched netlist at 666 ps; placed -62.4 and global route -105.4 after their repairs; sign-off -21.9 ps at SS on 10 add/subtract endpoints and hold +3.8 ps at FF; clocks fail (port skew 58.2 ps) and two slew pins at 338.7 ps; SLVT 21.2%
 fast_2,2026-12-27,9d0f701,final,11,0,6,1355,0,106915,,router prices 1% of the period at 10% of area; the routed repair after release 1.0's ECO; global route +2.4 after its repair; sign-off +17.2 ps at SS and hold +5.5 ps at FF; slack electrical and clocks pass; SLVT 19.5%
 fast_3,2026-12-27,10c246a,final,6,0,10,1355,0,106938,,clock tree held in the routed ECO; slews aimed at 300 ps and hold at 10 ps in the routed repair; sign-off +12.2 ps at SS and hold +7.1 ps at FF; port skew 10.6 ps; SLVT 19.5%; final DEF byte-identical from a scratch build; the grade's layout
+ci_clean_5,2026-12-27,bd3e5d7,test,17,0,9,1765,0,107880,,clean clone running .ci/run with an empty home folder: make test 29 passed and 0 failed in 49 min beside a make signoff on the same machine; the grade's synthesis layout flow gate and equivalence took 8.6 min; all three final DEFs byte-identical to the working tree's
+release_4,2026-12-27,bd3e5d7,signoff,28,0,7,1765,0,90177,16316,release 1.2: make signoff of a clean clone with an empty home folder in 3 h 17 min: SIGNOFF PASS for mle mle_eco1 and mle_fast with every recorded figure equal; every project check and bad input passed on all three layouts; the grade's setup +12.2 ps at 666 ps and hold +7.1 ps at FF; all three final DEFs byte-identical to the working tree's

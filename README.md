@@ -29,7 +29,9 @@ and +7.1 ps of hold at FF, and with pins, pin order and outline frozen against r
 (runs/fast_3.rst). doc/fast_placed.png and doc/fast_routed.png show
 its layout. Release 1.2 is commit 6712aa9 (tag v1.2). Its layout figures come from the flow of
 commit 10c246a with the grade's settings file as 6712aa9 commits it (runs/fast_3.rst), and the whole
-sign-off ran on that layout (runs/signoff_8.rst).
+sign-off ran on that layout (runs/signoff_8.rst). `make signoff` from a clean checkout signs off
+both releases and the grade and passes every project check on all three layouts
+(runs/signoff_9.rst).
 
 **Release 1.1.** Release 1.1 adds the CLEAR_BATCHES command and the
 REVISION field (doc/interface.rst) as ECO 1 on release 1.0's routed layout (doc/eco1.rst). The RTL
@@ -79,7 +81,7 @@ each SRAM at 5.9 mW rather than 2 mW.
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 on the patched copy | 26 of 30, 17 of 20 | runs/mutants.rst, runs/signoff_6.rst, runs/signoff_8.rst |
 | Equivalence | last netlist of the flow proved equal to the RTL | routed netlist proved | routed netlist proved equal to the patched RTL | routed netlist proved equal to the patched RTL | `make equiv`, `make eco1_equiv`, `make fast_equiv` |
 | Timing models | read back within 3 ps of the block at every port | 1.3 ps at SS, 0.6 ps at FF | 1.3 ps at SS, 0.6 ps at FF | 0.9 ps at SS, 0.4 ps at FF | `make views`, runs/views_1.rst, `make fast_views`, runs/fast_3.rst |
-| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | runs/signoff_4.rst, runs/signoff_6.rst, runs/signoff_7.rst (clean checkout), runs/signoff_8.rst |
+| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | runs/signoff_4.rst, runs/signoff_6.rst, runs/signoff_7.rst and runs/signoff_9.rst (clean checkout), runs/signoff_8.rst |
 
 The layout and sign-off figures of release 1.0 come from the flow of commit a039baf on the frozen
 RTL (runs/route_5.rst, runs/signoff_4.rst), those of release 1.1 from the ECO stage of commit
@@ -153,9 +155,12 @@ synthesizes it at 666 ps and runs every layout stage with flow/fast.mk in build/
 fast_picture` draws its placed and routed pictures, and `make fast_classes` lists a stage's setup
 misses by class (doc/fast.rst).
 
-From a clean checkout of commit 49e7ad9 with an empty home folder, `.ci/run` (`make test`) took 38
-minutes beside a sign-off on the same machine and ended "25 passed, 0 failed"; both releases'
-final DEFs were byte-identical to the working tree's.
+From a clean checkout of commit bd3e5d7 with an empty home folder, `make signoff` took 3 h 17 min
+on eight threads and ended with SIGNOFF PASS for mle, mle_eco1 and mle_fast, every recorded figure
+equal, and every project check and bad input passed on all three layouts (runs/signoff_9.rst).
+From a clean checkout of the same commit, `.ci/run` (`make test`) took 49 minutes beside that
+sign-off and ended "29 passed, 0 failed"; all three final DEFs were byte-identical to the working
+tree's. Before release 1.2, `.ci/run` of commit 49e7ad9 ended "25 passed, 0 failed" in 38 minutes.
 `make signoff` from a clean checkout of commit bd51b81 with an empty home folder took 2 h 7 min on
 eight threads and ended with SIGNOFF PASS for mle and mle_eco1, every recorded figure equal, and
 every project check and bad input passed on both layouts (runs/signoff_7.rst).
