@@ -431,6 +431,94 @@ fast_views:
 fast_lef_same:
 	$(PYTHON) scripts/lef_same.py $(ECO1_DIR)/views/mle.lef $(FAST_DIR)/views/mle.lef
 
+# spare cells
+# Release 1.1's final layout with spare-cell groups on its free sites (doc/spare.rst): every cell
+# of the start stays in its place and only the groups' own connections are routed. SPARE_START
+# names the final database that the stage starts from
+SPARE_DIR := $(BUILD)/spare
+SPARE_START ?= $(ECO1_RESULTS)/6_final
+SPARE_SLICE_SITES ?= $(PNR_RESULTS)/slice_sites.tsv
+SPARE_INPUTS = spare/plan.toml spare/eco1_registers.txt scripts/spare_plan.py $(SPARE_SLICE_SITES)
+SPARE_CONFIG := signoff/mle_spare.toml
+
+include tools/spare.mk
+
+SPARE_CHECKS ?= spare_vt_share spare_reset4 spare_layout_check spare_slice_check spare_scan_check spare_chains_same \
+  spare_full_loop spare_equiv spare_lef_same spare_report bad_spare_scan bad_spare_chains bad_spare_report
+
+.PHONY: spare spare_flow_gate spare_frozen spare_views spare_picture bad_spare_chains $(SPARE_CHECKS)
+spare: $(SPARE_RESULTS)/6_final.odb $(ECO1_DESIGN)
+
+# the flow gate reads release 1.0's logs up to routing under the stage's own routing figures and
+# final report
+SPARE_GATE_DIR := $(SPARE_DIR)/gate
+spare_flow_gate:
+	rm -rf $(SPARE_GATE_DIR)
+	mkdir -p $(SPARE_GATE_DIR)
+	cp $(PNR_LOGS)/*.json $(PNR_LOGS)/*.log $(SPARE_GATE_DIR)/
+	rm -f $(SPARE_GATE_DIR)/6_*
+	cp $(SPARE_LOGS)/*.json $(SPARE_GATE_DIR)/
+	$(PYTHON) scripts/flow_gate.py $(SPARE_GATE_DIR) --pending signoff/pending
+
+spare_frozen: $(ECO1_DESIGN)
+	$(SIGNOFF) run $(SPARE_CONFIG) --only frozen --out $(BUILD)/signoff/spare_frozen -j $(THREADS)
+
+spare_vt_share: $(SPARE_RESULTS)/6_final.odb.v
+	$(PYTHON) scripts/vt_share.py $< --max-slvt 32
+
+spare_reset4: $(ECO1_DESIGN)
+	$(MAKE) --no-print-directory reset4 RESET4_RTL=$(ECO1_SRC)/rtl RESET4_DIR=$(SPARE_DIR)/reset4
+
+spare_layout_check: spare-check
+spare_slice_check: spare-slice-check
+spare_equiv: spare-equiv
+
+spare_scan_check: $(SPARE_RESULTS)/6_final.odb.v
+	$(MAKE) --no-print-directory scan_check SCAN_NETLIST=$< CHECKS_DIR=$(SPARE_DIR)/checks SCAN_CHAIN_ARGS="--spare spare_"
+
+# the chains of the new netlist against those of its start, flop by flop in shift order; the bad
+# input is release 1.0's netlist against release 1.1's, whose ECO put four flops on the chains
+# $(call chains_same,FOLDER,START,NEW)
+chains_same = ( mkdir -p $(1) && \
+  $(PYTHON) tests/scan/chains.py $(2) --include $(1)/start.svh --flops $(1)/start.tsv > $(1)/start.txt && \
+  $(PYTHON) tests/scan/chains.py $(3) --include $(1)/new.svh --spare spare_ --flops $(1)/new.tsv > $(1)/new.txt && \
+  { cmp $(1)/start.tsv $(1)/new.tsv || { echo "FAIL the chains differ from the start's"; exit 1; }; } && \
+  echo "$$(grep -c . $(1)/new.tsv) flops on the chains in the start's order" )
+
+spare_chains_same: $(SPARE_RESULTS)/6_final.odb.v $(ECO1_RESULTS)/6_final.odb.v
+	$(call chains_same,$(SPARE_DIR)/chains,$(ECO1_RESULTS)/6_final.odb.v,$<)
+
+bad_spare_chains: $(PNR_RESULTS)/6_final.odb.v $(ECO1_RESULTS)/6_final.odb.v
+	$(call run_status,$(BAD_DIR)/spare_chains,$(call chains_same,$(BAD_DIR)/spare_chains,$<,$(ECO1_RESULTS)/6_final.odb.v))
+	$(call expect_failure,$(BAD_DIR)/spare_chains,'differ: byte' 'FAIL the chains differ')
+
+spare_full_loop: $(ECO1_DESIGN)
+	$(MAKE) --no-print-directory full_loop FULL_LOOP_DIR=$(SPARE_DIR)/full_loop FULL_LOOP_BENCH=$(ECO1_SRC)/tb/mle_tb.sv \
+	  RTL_SOURCES="$(ECO1_RTL_SOURCES)" RTL_INCLUDES=$(ECO1_SRC)/rtl
+
+spare_views:
+	$(MAKE) --no-print-directory layout_views VIEW_LAYOUT=$(SPARE_RESULTS)/6_final VIEWS_DIR=$(SPARE_DIR)/views
+
+# the new abstract against release 1.1's
+spare_lef_same:
+	$(MAKE) --no-print-directory $(ECO1_DIR)/views/mle.lef VIEW_LAYOUT=$(ECO1_RESULTS)/6_final VIEWS_DIR=$(ECO1_DIR)/views
+	$(PYTHON) scripts/lef_same.py $(ECO1_DIR)/views/mle.lef $(SPARE_DIR)/views/mle.lef
+
+# the groups measured on the routed layout against the plan's targets
+SPARE_DEF ?= $(SPARE_RESULTS)/6_final.def
+SPARE_REPORT_ARGS = $(addprefix --lef ,$(VIEW_LEFS)) --plan spare/plan.toml --registers spare/eco1_registers.txt \
+  --slice-sites $(SPARE_SLICE_SITES) --pending signoff/pending
+spare_report: $(SPARE_RESULTS)/6_final.odb
+	@mkdir -p $(SPARE_DIR)
+	$(PYTHON) scripts/spare_report.py $(SPARE_DEF) $(SPARE_REPORT_ARGS) --out $(SPARE_DIR)/spare_report.txt
+
+# the whole layout with the groups highlighted
+spare_picture: $(SPARE_RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(SPARE_RESULTS)/6_final.def \
+	  PICTURE_PNG=$(SPARE_DIR)/picture_full.png PICTURE_AREA="0 0 304.668 203.04" PICTURE_CELLS="spare_*" \
+	  $(PICTURE_EXE) -gui eco/picture.tcl > $(SPARE_DIR)/picture.log 2>&1
+	convert $(SPARE_DIR)/picture_full.png -resize 900x -colors 64 PNG8:$(SPARE_DIR)/picture.png
+
 # the RTL from an unknown state through both resets, in four states
 include tools/reset4.mk
 

@@ -5,7 +5,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 CHECKS_THREADS ?= 2
 BAD_DIR = $(CHECKS_DIR)/bad
 
-.PHONY: scan_check bad_inputs bad_scan bad_vt_share bad_flow_gate bad_reset4 bad_full_loop bad_floorplan bad_routed bad_slice bad_eco_cones
+.PHONY: scan_check bad_inputs bad_scan bad_spare_scan bad_vt_share bad_flow_gate bad_reset4 bad_full_loop bad_floorplan bad_routed bad_slice bad_eco_cones
 .PHONY: bad_views bad_view_gds bad_view_lef bad_view_lib bad_view_spef bad_lef_same
 
 # $(call expect_failure,FOLDER,MESSAGES) passes only if the check run in FOLDER ended with a
@@ -28,6 +28,8 @@ run_status = mkdir -p $(1) && status=0 && { $(2) > $(1)/check.log 2>&1 || status
 # the chains of a layout netlist are traced from scan_in to scan_out, and each is shifted with
 # random bits and a walking one at test_mode = 1, scan_en = 1, on its own clock
 SCAN_NETLIST ?= $(FLOW_NETLIST)
+# --spare PREFIX lets spare flops of that name stand off the chains, tied
+SCAN_CHAIN_ARGS ?=
 SCAN_SEED ?= 1
 SCAN_DIR = $(CHECKS_DIR)/scan
 CELL_MODELS = $(CHECKS_DIR)/cell_models
@@ -66,7 +68,7 @@ scan_netlist:
 scan_check: $(CELL_MODELS)/models.f
 	@test -f "$(SCAN_NETLIST)" || { echo "scan_check: no layout netlist '$(SCAN_NETLIST)', give SCAN_NETLIST"; exit 1; }
 	@mkdir -p $(SCAN_DIR)
-	$(PYTHON) tests/scan/chains.py $(SCAN_NETLIST) --include $(SCAN_DIR)/scan_chains.svh | tee $(SCAN_DIR)/chains.txt
+	$(PYTHON) tests/scan/chains.py $(SCAN_NETLIST) --include $(SCAN_DIR)/scan_chains.svh $(SCAN_CHAIN_ARGS) | tee $(SCAN_DIR)/chains.txt
 	$(call scan_files,$(SCAN_DIR),$(SCAN_NETLIST))
 	$(call scan_shift_run,$(SCAN_DIR))
 	@grep -E '^(ERROR|chain|SCAN)' $(SCAN_DIR)/check.log | head -n 40
@@ -94,6 +96,16 @@ SCAN_TRACE_MESSAGES_break = 'FAIL chain 5 breaks after [0-9]+ flops' 'FAIL [0-9]
 SCAN_SHIFT_MESSAGES_break = 'chain  5: .* [1-9][0-9]* mismatches' 'SCAN FAIL'
 SCAN_TRACE_MESSAGES_swap = 'FAIL chain 0 is clocked from .*clk' 'FAIL chain 7 is clocked from .*axil_clk'
 SCAN_SHIFT_MESSAGES_swap = 'chain  0: .* [1-9][0-9]* mismatches' 'chain  7: .* [1-9][0-9]* mismatches' 'SCAN FAIL'
+
+# a spare flop of a layout with spare cells clocked from a leaf of the tree: the trace must refuse it
+SPARE_NETLIST ?= $(SPARE_RESULTS)/6_final.odb.v
+bad_spare_scan:
+	@test -f "$(SPARE_NETLIST)" || { echo "$@: no netlist with spare cells '$(SPARE_NETLIST)', give SPARE_NETLIST"; exit 1; }
+	@mkdir -p $(BAD_DIR)/spare_scan
+	$(PYTHON) tests/bad/scan_faults.py spare_clock $(SPARE_NETLIST) $(BAD_DIR)/spare_scan/netlist.v
+	$(call run_status,$(BAD_DIR)/spare_scan,$(PYTHON) tests/scan/chains.py $(BAD_DIR)/spare_scan/netlist.v \
+	  --include $(BAD_DIR)/spare_scan/scan_chains.svh --spare spare_)
+	$(call expect_failure,$(BAD_DIR)/spare_scan,'FAIL spare flop spare_g[0-9]+_sdfh_1 off the chains has its CLK pin not on a tie-low cell')
 
 # SLVT share: a netlist of ten cells, four of them SLVT
 bad_vt_share:

@@ -1,5 +1,5 @@
-"""Copy a gate netlist with one scan chain broken, or with two flops of different clocks swapped
-between their chains."""
+"""Copy a gate netlist with one scan chain broken, with two flops of different clocks swapped
+between their chains, or with a spare flop clocked from the tree."""
 
 import argparse
 import os
@@ -35,7 +35,7 @@ def reconnect(text, instance, pin, net):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["break", "swap"])
+    parser.add_argument("fault", choices=["break", "swap", "spare_clock"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -50,6 +50,16 @@ def main():
         flop = flops[len(flops) // 2]
         text = reconnect(text, flop, "SI", netlist.pins[flop]["D"])
         print("chain 5: %s (flop %d of %d) takes SI from its D net" % (flop, len(flops) // 2 + 1, len(flops)))
+
+    # spare_clock: the first spare flop takes its clock from the first flop of chain 1
+    elif args.fault == "spare_clock":
+        spares = sorted(name for name, master in netlist.master.items()
+                        if name.startswith("spare_") and chains.SCAN_FLOP.match(master))
+        if not spares:
+            sys.exit("the netlist has no spare flop")
+        flop = chain_flops(netlist, 1)[0]
+        text = reconnect(text, spares[0], "CLK", netlist.pins[flop]["CLK"])
+        print("%s takes its clock from %s's leaf net %s" % (spares[0], flop, netlist.pins[flop]["CLK"]))
 
     # swap: the middle flops of chain 0 (axil_clk) and chain 7 (clk) trade places
     else:
