@@ -16,11 +16,12 @@ $(SPARE_RESULTS)/5_route.odb: $(PNR_STAMPS)/spare.sha
 	cp $(SPARE_START).odb $(SPARE_RESULTS)/5_spare_start.odb
 	cp $(SPARE_START).sdc $(SPARE_RESULTS)/5_spare_start.sdc
 	SPARE_PLAN=$(abspath spare/plan.toml) SPARE_REGISTERS=$(abspath spare/eco1_registers.txt) \
-	  SPARE_SLICE_SITES=$(abspath $(SPARE_SLICE_SITES)) SPARE_PLANNER=$(abspath scripts/spare_plan.py) PYTHON=$(PYTHON) \
+	  SPARE_SLICE_SITES=$(abspath $(SPARE_SLICE_SITES)) SPARE_CONGESTION=$(abspath $(SPARE_CONGESTION)) \
+	  SPARE_PLANNER=$(abspath scripts/spare_plan.py) PYTHON=$(PYTHON) \
 	  SPARE_REPORT=$(SPARE_REPORTS)/spare.rpt \
 	  $(SPARE_PNR_MAKE) run RUN_SCRIPT=$(CURDIR)/spare/layout.tcl RUN_LOG_NAME_STEM=5_spare > /dev/null \
 	  || { tail -n 30 $(SPARE_LOGS)/5_spare.log; exit 1; }
-	grep -E '^(spare|no group|  spare_)' $(SPARE_LOGS)/5_spare.log
+	grep -E '^(spare|no group|the |  spare_)' $(SPARE_LOGS)/5_spare.log
 	cat $(SPARE_REPORTS)/spare.rpt
 
 $(PNR_STAMPS)/spare_finish.sha: $(SPARE_RESULTS)/5_route.odb $(PNR_STAMPS)/kit.sha FORCE
@@ -38,7 +39,7 @@ $(SPARE_RESULTS)/6_final.odb.v: $(SPARE_RESULTS)/6_final.odb
 # and the slice check against the sites of release 1.0's placement
 .PHONY: spare-check spare-slice-check
 spare-check: $(SPARE_RESULTS)/6_final.odb
-	CHECK_DB=$< CHECK_NETLIST=$(PNR_RESULTS)/1_2_yosys.v MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	CHECK_DB=$< CHECK_NETLIST=$(PNR_RESULTS)/1_2_yosys.v MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 CHECK_SPARE_PREFIX=spare_ \
 	  $(PNR_RUN) scripts/check_routed.tcl > $(SPARE_REPORTS)/check_floorplan.rpt 2>&1; \
 	  status=$$?; grep -v '^read' $(SPARE_REPORTS)/check_floorplan.rpt; exit $$status
 
@@ -51,3 +52,4 @@ spare-slice-check: $(SPARE_RESULTS)/5_route.odb
 .PHONY: spare-equiv
 spare-equiv:
 	$(MAKE) --no-print-directory eco1-equiv ECO1_EQ_NETLIST=$(SPARE_RESULTS)/6_final.odb.v ECO1_EQ_DIR=$(SPARE_DIR)/equiv
+
