@@ -226,22 +226,42 @@ bench:
 early: $(SYNTH_NETLIST) $(FLOW_PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(or $(FLOW_PLACED_DEF),$(SYNTH_NETLIST)) --out $(BUILD)/signoff/early -j $(THREADS)
 
-# the layout is built to its GDS first; a final stage that fails on a listed miss still leaves the
-# DEF and GDS that the sign-off reads, and the sign-off judges them. The hand-off views and the
-# project's checks follow, each run to its end, then the same for ECO 1 on that layout, and last
-# for the speed grade, whose frozen check reads ECO 1's final layout
+# The levels are the signed-off layouts: release 1.0 (mle), ECO 1 (mle_eco1), the 1.5 GHz grade
+# (mle_fast) and the spare cells (mle_spare); LEVELS names a subset. Each layout is built to its
+# GDS first, and a final stage that fails on a listed miss still leaves the DEF and GDS that the
+# sign-off judges. The five worst setup paths at SS and hold paths at FF are written beside the
+# sign-off's folder for the run's record. The hand-off views and the project's checks follow, each
+# run to its end. A level builds the layouts it starts from without signing them off
+LEVELS ?= mle mle_eco1 mle_fast mle_spare
 signoff:
 	status=0; \
-	  $(MAKE) --no-print-directory final || true; \
-	  $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/mle -j $(THREADS) || status=1; \
-	  $(MAKE) --no-print-directory -k layout_views $(PROJECT_CHECKS) || status=1; \
-	  $(MAKE) --no-print-directory eco1 || true; \
-	  $(SIGNOFF) run $(ECO1_CONFIG) --out $(BUILD)/signoff/mle_eco1 -j $(THREADS) || status=1; \
-	  $(MAKE) --no-print-directory -k eco1_views $(ECO1_CHECKS) || status=1; \
-	  $(MAKE) --no-print-directory fast || true; \
-	  $(SIGNOFF) run $(FAST_CONFIG) --out $(BUILD)/signoff/mle_fast -j $(THREADS) || status=1; \
-	  $(MAKE) --no-print-directory -k fast_views $(FAST_CHECKS) || status=1; \
-	  exit $$status
+	for level in $(LEVELS); do \
+	  case $$level in \
+	    mle) \
+	      $(MAKE) --no-print-directory final || true; \
+	      $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/mle -j $(THREADS) || status=1; \
+      $(PYTHON) scripts/worst_paths.py $(BUILD)/signoff/mle > $(BUILD)/signoff/mle.worst.rst || status=1; \
+	      $(MAKE) --no-print-directory -k layout_views $(PROJECT_CHECKS) || status=1;; \
+	    mle_eco1) \
+	      $(MAKE) --no-print-directory eco1 || true; \
+	      $(SIGNOFF) run $(ECO1_CONFIG) --out $(BUILD)/signoff/mle_eco1 -j $(THREADS) || status=1; \
+      $(PYTHON) scripts/worst_paths.py $(BUILD)/signoff/mle_eco1 > $(BUILD)/signoff/mle_eco1.worst.rst || status=1; \
+	      $(MAKE) --no-print-directory -k eco1_views $(ECO1_CHECKS) || status=1;; \
+	    mle_fast) \
+	      $(MAKE) --no-print-directory fast || true; \
+	      $(SIGNOFF) run $(FAST_CONFIG) --out $(BUILD)/signoff/mle_fast -j $(THREADS) || status=1; \
+      $(PYTHON) scripts/worst_paths.py $(BUILD)/signoff/mle_fast > $(BUILD)/signoff/mle_fast.worst.rst || status=1; \
+	      $(MAKE) --no-print-directory -k fast_views $(FAST_CHECKS) || status=1;; \
+	    mle_spare) \
+	      $(MAKE) --no-print-directory spare || true; \
+	      $(SIGNOFF) run $(SPARE_CONFIG) --out $(BUILD)/signoff/mle_spare -j $(THREADS) || status=1; \
+      $(PYTHON) scripts/worst_paths.py $(BUILD)/signoff/mle_spare > $(BUILD)/signoff/mle_spare.worst.rst || status=1; \
+	      $(MAKE) --no-print-directory -k spare_views $(SPARE_CHECKS) || status=1;; \
+	    *) \
+	      echo "signoff: no level $$level; the levels are mle, mle_eco1, mle_fast and mle_spare"; status=1;; \
+	  esac; \
+	done; \
+	exit $$status
 
 # the flow's own slack and router figures at the last stage it reached
 flow_gate:
@@ -438,7 +458,8 @@ fast_lef_same:
 SPARE_DIR := $(BUILD)/spare
 SPARE_START ?= $(ECO1_RESULTS)/6_final
 SPARE_SLICE_SITES ?= $(PNR_RESULTS)/slice_sites.tsv
-SPARE_INPUTS = spare/plan.toml spare/eco1_registers.txt scripts/spare_plan.py $(SPARE_SLICE_SITES)
+SPARE_CONGESTION ?= $(PNR_REPORTS)/congestion_post_repair.rpt
+SPARE_INPUTS = spare/plan.toml spare/eco1_registers.txt scripts/spare_plan.py $(SPARE_SLICE_SITES) $(SPARE_CONGESTION)
 SPARE_CONFIG := signoff/mle_spare.toml
 
 include tools/spare.mk
@@ -512,18 +533,21 @@ spare_report: $(SPARE_RESULTS)/6_final.odb
 	@mkdir -p $(SPARE_DIR)
 	$(PYTHON) scripts/spare_report.py $(SPARE_DEF) $(SPARE_REPORT_ARGS) --out $(SPARE_DIR)/spare_report.txt
 
-# the whole layout with the groups highlighted
+# the whole layout with the spare cells highlighted, each group boxed (control groups in red) and
+# ringed at the reach target
 spare_picture: $(SPARE_RESULTS)/6_final.odb
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(SPARE_RESULTS)/6_final.def \
 	  PICTURE_PNG=$(SPARE_DIR)/picture_full.png PICTURE_AREA="0 0 304.668 203.04" PICTURE_CELLS="spare_*" \
 	  $(PICTURE_EXE) -gui eco/picture.tcl > $(SPARE_DIR)/picture.log 2>&1
-	convert $(SPARE_DIR)/picture_full.png -resize 900x -colors 64 PNG8:$(SPARE_DIR)/picture.png
+	$(PYTHON) scripts/spare_marks.py $(SPARE_RESULTS)/spare_plan.tsv $(SPARE_DIR)/picture_full.png $(SPARE_DIR)/picture.png \
+	  --die 304.668 203.04
 
 # the RTL from an unknown state through both resets, in four states
 include tools/reset4.mk
 
 # scan shift on the layout netlist, and each of the project's checks on a bad input
 include tests/checks.mk
+include tests/spare.mk
 -include tools/checks.mk
 
 # surviving mutants beside the design, and their model checks; outside continuous integration
@@ -535,8 +559,9 @@ include tests/mutants.mk
 # the final layout, and flow_gate judges the figures it reached
 TEST_STEPS ?= model bench reset4 synth floorplan place cts grt route final flow_gate equiv early layout_check slice_check scan_check bad_inputs \
   eco1_synth eco1 eco1_flow_gate eco1_equiv eco1_bench eco1_layout_check eco1_slice_check eco1_scan_check \
-  fast_synth fast fast_flow_gate fast_equiv
-LAYOUT_STEPS := floorplan place cts grt route final eco1
+  fast_synth fast fast_flow_gate fast_equiv \
+  spare spare_flow_gate spare_frozen spare_report
+LAYOUT_STEPS := floorplan place cts grt route final eco1 spare
 TEST_DIR := $(BUILD)/test
 
 test:
@@ -561,4 +586,4 @@ test:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD)/synth $(EQ_DIR) $(BUILD)/views $(BUILD)/signoff $(BUILD)/test $(PNR_WORK) $(ECO1_DIR) $(FAST_DIR)
+	rm -rf $(BUILD)/synth $(EQ_DIR) $(BUILD)/views $(BUILD)/signoff $(BUILD)/test $(PNR_WORK) $(ECO1_DIR) $(FAST_DIR) $(SPARE_DIR)

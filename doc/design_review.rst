@@ -11,7 +11,11 @@ which worked clears through each cycle of the command path and each reset, the s
 and the new paths before the ECO was written, and W1 to W4 from the review of the 1.5 GHz grade's
 plan (fast.rst), which worked the worst path of each class, hold at FF, the SRAM paths, the port
 budgets, scan shift, the drop and the SLVT share through the sign-off's reports of the grade's
-first layout (runs/fast_1.rst). The plans in plan.rst, interface.rst and fast.rst include every fix.
+first layout (runs/fast_1.rst), and X1 to X4 from the review of the spare-cell plan (spare.rst),
+which worked a floating spare input, a spare on a scan chain or clock net, pin access under the
+global route's overflow, the drop and leakage of the new cells, the equivalence and structure
+checks, and a register beside the stream output unit through the plan's first layout. The plans in
+plan.rst, interface.rst, fast.rst and spare.rst include every fix.
 
 Bench runs are runs of ``tb/mle_tb.sv`` with the plusarg shown. R1 and R4 in the last column are
 the assertions in ``rtl/mle_sequencer.v``, active in every bench run. Flow runs are named by their
@@ -358,3 +362,54 @@ record in ``runs/``, and a record that does not exist yet is marked "to be run".
      - closed, measure not taken
      - ``make fast_equiv`` proves the grade's routed netlist equal to release 1.1's patched RTL,
        which the grade's copy holds unchanged; ``runs/fast_3.rst``.
+   * - X1
+     - Channels 1 to 3 hold no spares, and the plan gave the global route's overflow there as a
+       reason, which release 1.0's route does not show: it has no overflow in the channels. Of the
+       channels' 188,650 free sites, 182,426 lie beyond 25 um of a spare, and a channel register is
+       58 um (median, channel 1) to 164 um (channel 3) from the nearest spare flop, about the wire
+       at which an SDFHx1 output reaches the 320 ps slew limit at SS.
+     - high
+     - The channels stay clear, for the reason that holds: their rows are the only sites beside
+       the SRAM pins, for the input hold buffers, bank registers and last clock buffers that a
+       later fix of an SRAM path needs. The reach target gives way there, as the plan now says,
+       and a fix in a channel takes a buffer and cells of the south band's group below it. The
+       stream output unit's registers stand in the south band (x 135 to 200 um), 12 to 16 um from
+       groups g10 and g11, not in channel 3 as plan.rst said.
+     - open, listed (``spare_reach``)
+     - ``make spare_report``, reach by region; ``runs/spare_1.rst``.
+   * - X2
+     - The placer chose places by free rows alone, and five field groups (g23, g24, g25, g28, g41)
+       stood on or within 10 um of the overflow that signoff/pending lists. Only 43% of the V1
+       access points of their outputs were free against 84% elsewhere, and
+       ``spare_g23_buf_1/Y``, ``spare_g24_and2_1/Y`` and ``spare_g41_buf_2/Y`` had none.
+     - medium
+     - The placer reads the start's congestion report and takes the nearest place with room and
+       no overflow within 6 um. A clearance of 10 um left 2 field sites of 295,724 beyond reach.
+       Two groups still stand within 6 um of overflow, at (99, 85) with 16 tracks and at (138, 70)
+       with one.
+     - fixed in the stage
+     - The trial metal change of ``runs/spare_1.rst``, which wires every spare output of every
+       group and routes them.
+   * - X3
+     - The plan clocked a used spare flop from the leaf of the nearest ungated register. At the
+       east end of the south band every near register is gated, and the nearest such leaf is 43
+       to 69 um from groups g12 to g14, a stub that puts the flop's clock about 17 ps behind its
+       leaf's other sinks against +6.7 ps of hold at FF.
+     - medium
+     - A used spare flop takes the nearest pin of any ungated clock net, a clock gate's clock
+       input included, 22 to 37 um from those groups, and the spare report gives each group's
+       distance to it.
+     - fixed in the plan
+     - ``make spare_report`` (clock reach); the trial metal change of ``runs/spare_1.rst`` clocks
+       ``spare_g14_sdfh_1`` so and reports its setup and hold.
+   * - X4
+     - The stage rerouted 424 nets of release 1.1 besides the tie nets, among them
+       ``clknet_leaf_126_clk``, by under 2 um each, and nothing bounded it: the frozen table
+       kept no layers and set no goal for rerouted nets.
+     - medium
+     - The plan says that the router moves neighbouring wires. The stage reports the start nets
+       whose wires changed and the clock nets among them (212 and 1, +0.25 um, on the released
+       layout), and the sign-off configuration bounds ``nets_rerouted``.
+     - fixed in the stage
+     - ``spare.rpt`` of the stage and the frozen check's ``nets_rerouted`` goal of ``mle_spare``;
+       sign-off ``clocks`` and ``slack``; ``runs/spare_1.rst``.

@@ -670,7 +670,9 @@ runs at its bit height, so bits 0 to 68 of each third 0 (69 wires) run in the ba
 M6, 315 wires for a whole bus. The host paths between the edges and the banks stay 128 bits wide.
 The input unit assembles a points element in a register at the east edge of the field, beside the
 scratch write selection. The output unit holds its element in channel 3 and reads it from S1's read
-registers in channel 1 over a 384-bit path that follows the same rule. The host beat path from the
+registers in channel 1 over a 384-bit path that follows the same rule. No region holds the output
+unit, and in the released layout the placer put its 539 registers between x 120 and 210 um, 250 of
+them in the south band and none in channel 3. The host beat path from the
 input unit is 144 wires (128 data and 16 address and enable). Bank control is 14 wires per bank and
 channel from the sequencer. The link between the register slave and the core, with resets, is 24
 wires, and the one between the sequencer and the output unit 10. Scan adds 16. Host, control and

@@ -65,18 +65,22 @@ Number and spread
 -----------------
 
 The standard groups stand on three grids, one for each region with free rows, and each grid point
-is moved to the nearest place within 10 um that has twice the group's row length free within 3 um
-and one span long enough for its widest cell. A point inside a keep-clear box gets no group.
+is moved to the nearest place within 10 um that has twice the group's row length free within 3 um,
+one span long enough for its widest cell, and no overflow of the start's global route within 6 um
+(``congestion_post_repair.rpt`` of release 1.0, which ECO 1 did not route again), since a spare's
+pins are hard to reach under a crowded route. A clearance of 10 um moved the field's groups out of
+reach of the field's east strip. A point inside a keep-clear box gets no group. Where no place
+within 10 um is clear of overflow, the group takes the place with the least, and the stage names it.
 
 ==============  ===================================  =====================  ======
 Region          x (um)                               y (um)                 Groups
 ==============  ===================================  =====================  ======
 south band      14 to 291, every 27.7                16                     11
 west strip      4.5                                  51 to 187, every 34    5
-field           66, 91, 116, 140                     49 to 196, about 30    22
+field           66, 91, 116, 142                     49 to 196, about 30    22
 ==============  ===================================  =====================  ======
 
-A point of the field grid reaches a free site 12.5 um away in x and 15 um in y, 19.5 um in all, and
+A point of the field grid reaches a free site 17.6 um away in x and 15 um in y, 23.1 um in all, and
 a point of the south band 13.9 and 18 um, 22.7 um in all, which leaves a few um for the move of a
 point and for the group's own extent within the 25 um target. The three control groups stand at
 10 and 2 um below and 14 um above the centre of ECO 1's registers (x 3.5, y 34 um, where the
@@ -91,8 +95,9 @@ A spare takes only sites under fill or decap cells, or empty sites, and keeps on
 side for the router's pin access. No spare stands:
 
 * in the keep-out or its 2 um halo (79.56 to 123.56 by 28.76 to 72.76 um);
-* in channels 1 to 3, whose rows hold the bank registers, the SRAM input hold buffers and the
-  macros' last clock buffers between two pin edges, and carry the east passage's buses;
+* in channels 1 to 3, whose rows are the only sites beside the pins of the macros on either side,
+  for the bank registers, the SRAM input hold buffers and the macros' last clock buffers, which a
+  later fix of an SRAM path in the base layers would need;
 * in the 6 um strips where the bank registers of W1, W2 and E1 stand beside their macros' pins;
 * within 1 um of a macro;
 * on the assigned site of a slice register (``slice_sites.tsv`` of release 1.0's placement), so
@@ -114,13 +119,18 @@ removes or resizes them.
 
 A later metal-only change that uses a spare flop:
 
-1. cuts the flop's clock pin from the tie net and joins it to the leaf net of the nearest register
-   of the same clock with no clock gate above it, as ECO 1 chose the leaves of its new registers;
+1. cuts the flop's clock pin from the tie net and joins it to the nearest pin of an ungated net of
+   its clock (a net that the clock reaches through buffers and inverters only), a clock gate's
+   clock input included; at the east end of the south band every nearby register is gated, and a
+   register's leaf would be 43 to 69 um away where such a pin is 22 to 37 um away. The spare report
+   gives each group's distance to the nearest such pin;
 2. cuts the scan input and scan enable from the tie net, and stitches the flop into the nearest of
    the shortest chains of its clock (``axil_clk`` flops on chain 0), between two flops of that chain
    at its place from west to east, as ECO 1 did; its scan enable joins that chain's enable net;
 3. takes its data from a spare gate or from the logic, and leaves the tie net on every pin it does
-   not use.
+   not use;
+4. renames the flop to the name of the RTL register that it implements, since the equivalence
+   check pairs registers by name.
 
 Its equivalence then rests on the new RTL, and its chains on the scan check.
 
@@ -156,11 +166,11 @@ keep-clear boxes                         no spare in any box of the list above
 
 The reach target and the keep-clear list conflict in channels 1 to 3, which are 10 um wide and run
 169 um between two stacks up to the north edge. The list gives way nowhere, because a group in a
-channel would take the hold buffers' and bank registers' sites beside the SRAM pins and add pins
-under the east passage's buses, where release 1.0's global route had its overflow. The channels'
-free sites beyond 25 um of the south band's groups are therefore the target's miss, listed in
-signoff/pending (``spare_reach``) with its figure. A fix in a channel takes the cells of the south
-band's group below it, with a longer wire.
+channel would take the sites beside the SRAM pins that the hold buffers and bank registers need.
+The channels' free sites beyond 25 um of the south band's groups are therefore the target's miss,
+listed in signoff/pending (``spare_reach``) with its figure. A fix in a channel takes a buffer and
+the cells of the south band's group below it. The wire to the top of channel 3 is about 140 um, at
+which an SDFHx1 output nears the slew limit at SS without the buffer.
 
 
 Metal-only change
@@ -169,4 +179,7 @@ Metal-only change
 A change that uses the spares keeps every cell, fill and tap in its place: it removes the tie
 connections it needs, connects the spares' pins to the logic, destroys the wires of the nets whose
 pins changed, and routes them incrementally, as the stage itself routed the tie nets. Fill and taps
-of the new base are final, and no later change needs to move them.
+of the new base are final, and no later change needs to move them. The router also moves the wires
+of neighbouring nets where the new pins need room, by a few um, so the stage counts the start's
+nets whose wires changed and the clock nets among them, and the sign-off's frozen check bounds the
+rerouted nets.

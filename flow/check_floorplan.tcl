@@ -335,10 +335,31 @@ proc buffered_ports {net} {
   return $ports
 }
 
+# spare flops named CHECK_SPARE_PREFIX* stand off the chains with clock and scan pins on a tie-low cell
+proc tied_low {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set spare_prefix [expr {[info exists ::env(CHECK_SPARE_PREFIX)] ? $::env(CHECK_SPARE_PREFIX) : ""}]
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {$spare_prefix ne "" && [string match $spare_prefix* [$inst getName]] &&
+        [tied_low [[$inst findITerm CLK] getNet]] && [tied_low [[$inst findITerm SI] getNet]] &&
+        [tied_low [[$inst findITerm SE] getNet]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 set on_chains 0
@@ -403,7 +424,7 @@ if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths
   lappend chain_problems "clk chains differ in length: $core_lengths"
 }
 verdict scan-chains [expr {$on_chains == $scan_flops && [llength $chain_problems] == 0}] \
-  "$on_chains of $scan_flops scan flops on 16 chains ([join $lengths {, }])[expr {[llength $chain_problems] ? "; [lrange $chain_problems 0 4]" : ""}]"
+  "$on_chains of $scan_flops scan flops on 16 chains ([join $lengths {, }])[expr {$spare_flops ? ", $spare_flops spare flops off them, tied low" : ""}][expr {[llength $chain_problems] ? "; [lrange $chain_problems 0 4]" : ""}]"
 
 # routing layers: signals and clocks on M2 to M7, and no signal wire above M7
 set top_level [[[ord::get_db_tech] findLayer M7] getRoutingLevel]

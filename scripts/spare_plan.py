@@ -57,6 +57,25 @@ def register_patterns(path):
     return patterns
 
 
+def congestion_markers(path, units):
+    """Centre and overflow of each marker of the global route's congestion report."""
+    markers = []
+    overflow = None
+    with open(path) as lines:
+        for line in lines:
+            match = re.search(r"congestion:(\d+)", line)
+            if match:
+                overflow = int(match.group(1))
+            match = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+            if match:
+                if overflow is None:
+                    sys.exit("%s: a marker without its overflow" % path)
+                x0, y0, x1, y1 = (float(value) * units for value in match.groups())
+                markers.append(((x0 + x1) / 2, (y0 + y1) / 2, overflow))
+                overflow = None
+    return markers
+
+
 def overlaps(box, other):
     return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
 
@@ -67,6 +86,7 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--registers", required=True)
     parser.add_argument("--slice-sites", required=True)
+    parser.add_argument("--congestion", required=True, help="the global route's congestion report of the start layout")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -179,6 +199,14 @@ def main():
             for x in grid["x"]:
                 centres.append(("standard", grid["region"], (um(x), um(y))))
 
+    # overflow of the start's global route near a place, which the groups keep away from, since
+    # their pins are hard to reach under a crowded route
+    markers = congestion_markers(args.congestion, units)
+    clearance = um(plan["congestion_clearance_um"])
+
+    def crowding(cx, cy):
+        return sum(overflow for x, y, overflow in markers if math.hypot(x - cx, y - cy) <= clearance)
+
     search = um(plan["search_um"])
     step = um(1.0)
     out = open(args.out, "w")
@@ -200,8 +228,13 @@ def main():
                     candidates.append((math.hypot(dx, dy), room(gx + dx, gy + dy, um(3.0)), gx + dx, gy + dy))
         candidates.sort(key=lambda candidate: candidate[0])
         enough = [candidate for candidate in candidates if candidate[1][0] >= needed and candidate[1][1] >= widest]
-        if enough:
-            _, _, cx, cy = enough[0]
+        clear_of_overflow = [candidate for candidate in enough if crowding(candidate[2], candidate[3]) == 0]
+        if clear_of_overflow:
+            _, _, cx, cy = clear_of_overflow[0]
+        elif enough:
+            _, _, cx, cy = min(enough, key=lambda candidate: (crowding(candidate[2], candidate[3]), candidate[0]))
+            print("the %s group at (%.1f, %.1f) stands within %.0f um of %d tracks of overflow"
+                  % (kind, cx / units, cy / units, clearance / units, crowding(cx, cy)))
         else:
             _, score, cx, cy = max(candidates, key=lambda candidate: (candidate[1], -candidate[0]))
             if score[0] == 0:

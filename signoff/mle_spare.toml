@@ -12,7 +12,8 @@ gds = "build/pnr/results/asap7/mle/spare/6_final.gds"
 [frozen]
 start = "build/pnr/results/asap7/mle/eco1/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the spare groups stand on free sites of release 1.1's final layout, so that a later fix can be wired in metal; every start cell keeps its place, the clock tree gains no cell or sink because the spare flops and clock gates take their clock from a tie cell, and only fill and decaps under the new cells were taken out"
+except = ["spare_g*_sdfh_*", "spare_g*_icg_*"]
+reason = "the spare groups stand on free sites of release 1.1's final layout, so that a later fix can be wired in metal; every start cell keeps its place and only fill and decaps under the new cells were taken out. The clock tree's cells and sinks are release 1.1's: the check counts each spare flop and clock gate as an added sink, but their clock pins are on their group's tie-low net, which spare_report and the chain trace check on the layout"
 
 [[mode]]
 name = "func"

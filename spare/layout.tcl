@@ -35,7 +35,17 @@ close $dump
 
 set plan_file $::env(RESULTS_DIR)/spare_plan.tsv
 puts [exec $::env(PYTHON) $::env(SPARE_PLANNER) $dump_file --plan $::env(SPARE_PLAN) \
-  --registers $::env(SPARE_REGISTERS) --slice-sites $::env(SPARE_SLICE_SITES) --out $plan_file]
+  --registers $::env(SPARE_REGISTERS) --slice-sites $::env(SPARE_SLICE_SITES) \
+  --congestion $::env(SPARE_CONGESTION) --out $plan_file]
+
+# wires of the start, to count the nets that the router touches
+set start_wires [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    dict set start_wires [$net getName] [list [$wire getLength] [$wire count]]
+  }
+}
 
 source $::env(FLOW_DIR)/global_route.tcl
 global_route -start_incremental
@@ -109,10 +119,27 @@ set spare_cells 0
 dict for {group insts} $groups {
   incr spare_cells [llength $insts]
 }
+set changed 0
+set changed_clock 0
+set clock_length 0
+foreach net [$block getNets] {
+  if {![dict exists $start_wires [$net getName]]} continue
+  set wire [$net getWire]
+  set now [expr {$wire eq "NULL" ? {0 0} : [list [$wire getLength] [$wire count]]}]
+  lassign [dict get $start_wires [$net getName]] length count
+  if {$now ne [list $length $count]} {
+    incr changed
+    if {[$net getSigType] eq "CLOCK"} {
+      incr changed_clock
+      incr clock_length [expr {[lindex $now 0] - $length}]
+    }
+  }
+}
 puts $report "spare groups [dict size $groups]"
 puts $report "spare cells $spare_cells"
 puts $report "tie nets $nets"
 puts $report "fill and decap cells removed $fillers_removed"
+puts $report "start nets with other wires $changed, clock nets among them $changed_clock, their length [format %+.2f [expr {$clock_length / double([$block getDbUnitsPerMicron])}]] um"
 close $report
 
 # router and antenna figures for the flow gate
