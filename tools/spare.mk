@@ -53,3 +53,20 @@ spare-slice-check: $(SPARE_RESULTS)/5_route.odb
 spare-equiv:
 	$(MAKE) --no-print-directory eco1-equiv ECO1_EQ_NETLIST=$(SPARE_RESULTS)/6_final.odb.v ECO1_EQ_DIR=$(SPARE_DIR)/equiv
 
+# metal-only trial on a copy of the spare cells' final database, in a variant of its own. Each group
+# is chained and one spare flop clocked, then the changes are routed and timed. The rule is run on
+# demand and builds nothing upstream
+SPARE_TRIAL_RESULTS = $(PNR_WORK)/results/asap7/mle/spare_trial
+SPARE_TRIAL_LOGS = $(PNR_WORK)/logs/asap7/mle/spare_trial
+SPARE_TRIAL_REPORTS = $(PNR_WORK)/reports/asap7/mle/spare_trial
+
+.PHONY: spare-trial
+spare-trial:
+	rm -rf $(SPARE_TRIAL_RESULTS) $(SPARE_TRIAL_LOGS) $(SPARE_TRIAL_REPORTS) $(PNR_WORK)/objects/asap7/mle/spare_trial
+	mkdir -p $(SPARE_TRIAL_RESULTS) $(SPARE_TRIAL_REPORTS)
+	cp $(SPARE_RESULTS)/6_final.odb $(SPARE_TRIAL_RESULTS)/5_trial_start.odb
+	cp $(SPARE_RESULTS)/6_final.sdc $(SPARE_TRIAL_RESULTS)/5_trial_start.sdc
+	TRIAL_FLOPS="spare_g14_sdfh_1 spare_g14_sdfh_2" TRIAL_CLOCK=clk TRIAL_REPORT=$(SPARE_TRIAL_REPORTS)/trial.rpt \
+	  $(PNR_MAKE) FLOW_VARIANT=spare_trial run RUN_SCRIPT=$(CURDIR)/spare/trial.tcl RUN_LOG_NAME_STEM=5_trial > /dev/null \
+	  || { tail -n 30 $(SPARE_TRIAL_LOGS)/5_trial.log; exit 1; }
+	grep '^trial:' $(SPARE_TRIAL_LOGS)/5_trial.log
