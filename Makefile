@@ -467,7 +467,7 @@ include tools/spare.mk
 SPARE_CHECKS ?= spare_vt_share spare_reset4 spare_layout_check spare_slice_check spare_scan_check spare_chains_same \
   spare_full_loop spare_equiv spare_lef_same spare_report bad_spare_scan bad_spare_chains bad_spare_report
 
-.PHONY: spare spare_flow_gate spare_frozen spare_views spare_picture bad_spare_chains $(SPARE_CHECKS)
+.PHONY: spare spare_flow_gate spare_frozen spare_views spare_picture spare_trial bad_spare_chains $(SPARE_CHECKS)
 spare: $(SPARE_RESULTS)/6_final.odb $(ECO1_DESIGN)
 
 # the flow gate reads release 1.0's logs up to routing under the stage's own routing figures and
@@ -493,6 +493,10 @@ spare_reset4: $(ECO1_DESIGN)
 spare_layout_check: spare-check
 spare_slice_check: spare-slice-check
 spare_equiv: spare-equiv
+
+# a trial metal-only change on a copy of the final database: every group's cells wired in a ring,
+# two spare flops clocked from the nearest ungated clock net, routed and timed
+spare_trial: spare-trial
 
 spare_scan_check: $(SPARE_RESULTS)/6_final.odb.v
 	$(MAKE) --no-print-directory scan_check SCAN_NETLIST=$< CHECKS_DIR=$(SPARE_DIR)/checks SCAN_CHAIN_ARGS="--spare spare_"
