@@ -529,11 +529,13 @@ spare_lef_same:
 	$(MAKE) --no-print-directory $(ECO1_DIR)/views/mle.lef VIEW_LAYOUT=$(ECO1_RESULTS)/6_final VIEWS_DIR=$(ECO1_DIR)/views
 	$(PYTHON) scripts/lef_same.py $(ECO1_DIR)/views/mle.lef $(SPARE_DIR)/views/mle.lef
 
-# the groups measured on the routed layout against the plan's targets
+# the groups measured on the routed layout against the plan's targets; the layout is taken as it
+# stands and never rebuilt from here
 SPARE_DEF ?= $(SPARE_RESULTS)/6_final.def
 SPARE_REPORT_ARGS = $(addprefix --lef ,$(VIEW_LEFS)) --plan spare/plan.toml --registers spare/eco1_registers.txt \
   --slice-sites $(SPARE_SLICE_SITES) --pending signoff/pending
-spare_report: $(SPARE_RESULTS)/6_final.odb
+spare_report:
+	@test -f $(SPARE_DEF) || { echo "spare_report: no layout $(SPARE_DEF); make spare writes it"; exit 1; }
 	@mkdir -p $(SPARE_DIR)
 	$(PYTHON) scripts/spare_report.py $(SPARE_DEF) $(SPARE_REPORT_ARGS) --out $(SPARE_DIR)/spare_report.txt
 

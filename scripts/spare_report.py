@@ -905,9 +905,9 @@ def measure(args, report):
 
     traced = {port: ungated_pins(port) for port in CLOCK_PORTS}
     report.add("Clock reach (from each group's nearest spare flop to the nearest input pin on an ungated clock net)")
-    report.add("  traced from the ports through buffers and inverters only: "
-               + ", ".join("%s reaches %d input pins on %d nets" % (port, len(traced[port][1]), traced[port][0])
-                           for port in CLOCK_PORTS))
+    report.add("  A net is ungated if it is reached from the clock port through buffers and inverters only.")
+    report.add("  " + ", ".join("%s reaches %d input pins on %d nets" % (port, len(traced[port][1]), traced[port][0])
+                                for port in CLOCK_PORTS))
     table = []
     farthest = None
     for group, names in sorted(groups.items()):
