@@ -47,3 +47,19 @@ mle_fast,setup_slack_ns,0.012213
 mle_fast,synth_cells,89765
 mle_fast,timed_endpoints,92644
 mle_fast,wire_length_um,1.46567e+06
+mle_spare,bench_lanes,3
+mle_spare,bench_step_cycles,49248
+mle_spare,cell_area_um2,16452.6
+mle_spare,core_area_um2,61859.8
+mle_spare,die_area_um2,61859.8
+mle_spare,excepted_endpoints,75
+mle_spare,exceptions,12
+mle_spare,hold_slack_ns,0.006713
+mle_spare,lane_cycles_per_step,147744
+mle_spare,max_delays_ns,2.127
+mle_spare,period_ns,0.709
+mle_spare,power_mw,145.202
+mle_spare,setup_slack_ns,0.028145
+mle_spare,synth_cells,90177
+mle_spare,timed_endpoints,92694
+mle_spare,wire_length_um,1.47373e+06

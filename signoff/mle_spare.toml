@@ -15,6 +15,17 @@ keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_g*_sdfh_*", "spare_g*_icg_*"]
 reason = "the spare groups stand on free sites of release 1.1's final layout, so that a later fix can be wired in metal; every start cell keeps its place and only fill and decaps under the new cells were taken out. The clock tree's cells and sinks are release 1.1's: the check counts each spare flop and clock gate as an added sink, but their clock pins are on their group's tie-low net, which spare_report and the chain trace check on the layout"
 
+# bounds from the plan and the stage (doc/spare.rst): the plan's 1,100 spare cells; the 41 tie nets
+# and the start's nets whose wires the router moved, 212 by the stage's own count, and about a
+# quarter more for the check's wider count (ECO 1: 344 against the stage's 234)
+[[goal]]
+figure = "cells_added"
+max = 1100
+
+[[goal]]
+figure = "nets_rerouted"
+max = 320
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
