@@ -13,11 +13,12 @@ Views
 ``make views`` writes the hand-off views of both releases and reads each one back: those of release
 1.0's final layout to ``build/views/``, and those of release 1.1, the layout of ECO 1, to
 ``build/eco1/views/``. ``make fast_views`` writes those of the 1.5 GHz grade to
-``build/fast/views/``, with the grade's constraints. They take the layouts as they stand and never
-rebuild them. ``make signoff`` runs them after each layout and its sign-off. Both releases and the
+``build/fast/views/``, with the grade's constraints, and ``make spare_views`` those of release
+1.3, the layout with spare cells (spare.rst), to ``build/spare/views/``. They take the layouts as
+they stand and never rebuild them. ``make signoff`` runs them after each layout and its sign-off. Both releases and the
 grade have the same outline, pins, keep-out and supply grid, so the abstracts differ only inside
-the obstructions; ``make fast_lef_same`` holds the grade's abstract to release 1.1's size and to
-each pin's direction, use and shapes.
+the obstructions; ``make fast_lef_same`` and ``make spare_lef_same`` hold the grade's and release
+1.3's abstracts to release 1.1's size and to each pin's direction, use and shapes.
 
 ================================  ==============================================================
 File                              Content
@@ -104,7 +105,11 @@ Loaded nets without parasitics      0           0           0           0       
 ==================================  ==========  ==========  ==========  ==========  ==========  ==========
 
 The 1.5 GHz grade's figures are those of its layout in ``runs/fast_3.rst``, whose abstract has
-release 1.1's size and every one of its 409 pins with the same shapes.
+release 1.1's size and every one of its 409 pins with the same shapes. Release 1.3's views read back
+as release 1.1's, 1.3 ps at SS and 0.6 ps at FF over 405 ports with no loaded net left without
+parasitics, and its abstract equals release 1.1's in size and pins (``runs/spare_1.rst``).
+Its spare cells drive nothing, so they appear in ``mle.v`` with their tie nets and change no arc
+of the models.
 
 The GDS has no shape on M1 to M7 in the keep-out square and no layer outside the kit's table, and
 the abstract leaves the square open on M1 to M7 and the mesh opening open on M8 and M9. The SRAM
@@ -129,6 +134,12 @@ The figures come from the released layout of ``runs/route_5.rst`` and its sign-o
 (``runs/signoff_4.rst``), and from the grade's layout of ``runs/fast_3.rst`` and its sign-off
 (``runs/signoff_8.rst``). The grade's clock arrives about 32 ps later than release 1.0's at SS,
 so a chip that takes either grade in the same place balances its tree to the grade it uses.
+Release 1.3 has release 1.1's clock arrivals within 0.01 ps, 108,652 routed cells with its 1,100
+spares, and 145.2 mW at the workload (``runs/signoff_10.rst``).
+
+A fix found after the base layers are made is wired to release 1.3's spare cells in metal, as
+spare.rst describes: the spares are the instances named ``spare_*``, all dont_touch in the
+database, and the chip's own ECO flow lists them by that name.
 
 Pins
 ----

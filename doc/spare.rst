@@ -183,3 +183,18 @@ of the new base are final, and no later change needs to move them. The router al
 of neighbouring nets where the new pins need room, by a few um, so the stage counts the start's
 nets whose wires changed and the clock nets among them, and the sign-off's frozen check bounds the
 rerouted nets.
+
+
+Results
+-------
+
+The released layout (``runs/spare_1.rst``) holds 41 groups, 38 standard and 3 control, with 1,100
+cells, 1.02% of release 1.1's cells. Every free site of the west strip, the south band and the field
+lies within 25 um of a spare (24.8 um at most), and 3.3% of the channels' sites, 84.25% in all.
+Within 40 um of ECO 1's registers stand 201 spares, which cover each of the 21 functions of its
+added cells. Every spare input is tied, no spare output is connected, and the chains are release
+1.1's flop by flop. The stage moved the wires of 212 start nets, one of them a clock net by
+0.25 um, and the sign-off kept release 1.1's placement and clock tree and its setup and hold
+(+28.1 ps at SS, +6.7 ps at FF, ``runs/signoff_10.rst``). A trial change on a copy wired every
+spare output and routed it with 0 violations, and a spare flop clocked by the rule above met setup
+and hold. doc/spare.png marks the groups on the layout, and doc/spare_report.txt is the report.

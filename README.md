@@ -14,6 +14,38 @@ edge, the west pair back to back, the compute field between the west and east bl
 keep-out square a third of the way in and a quarter up, the south band below. The placed layout is
 in doc/placed.png.
 
+**Release 1.3. Spare cells for metal-only fixes.** Release 1.3 is release 1.1's routed layout with
+41 groups of spare cells, 1,100 cells in all, on its free row sites (doc/spare.rst): every cell of
+release 1.1 keeps its place, and the clock tree and routing are kept but for the groups' tie nets
+and the neighbouring wires that the router moved to reach their pins. Every spare input is on its
+group's tie-low cell, so no spare flop or clock gate is on the clock tree or in a scan chain, and a
+later change of function can be wired to the spares in metal alone. Its function, RTL, constraints,
+outline and pins are release 1.1's. The stage is scripted (`make spare`, spare/layout.tcl) and
+runs on release 1.1's final database, which it leaves as it is, and releases 1.0, 1.1 and 1.2 still
+rebuild byte for byte. The whole sign-off ends SIGNOFF PASS in both modes at SS, TT and FF, with
+pins, pin order, outline, placement and clock tree frozen against release 1.1, +28.1 ps of setup at
+SS and +6.7 ps of hold at FF, as release 1.1 (runs/signoff_10.rst). The spare report meets its
+targets but one: the channels between the east stacks hold no group by the plan, so 84.25% of the
+free sites, all of them outside the channels, lie within 25 um of a spare (signoff/pending,
+`spare_reach`). doc/spare.png marks the groups (control groups in red) and their 25 um reach.
+The 1.5 GHz grade has no spare cells yet. Release 1.3 is commit 5033ff0 (tag v1.3); its layout is
+that of the stage at commit f7e2f7e (runs/spare_1.rst).
+
+![spare groups](doc/spare.png)
+
+| Target of release 1.3 | Limit | Result | Source |
+|---|---|---|---|
+| Spare cells | about 1% of the routed cells (0.8 to 1.5%) | 1,100 in 41 groups, 1.02% of release 1.1's 107,552 | `make spare_report`, doc/spare_report.txt |
+| Reach | every free row site outside the macros and the keep-out within 25 um of a group | 100% of the west strip, south band and field (24.8 um at most); 3.3% of channels 1 to 3, which hold no group; 84.25% in all (listed) | `make spare_report` |
+| ECO 1 again in metal | spares of each function within 40 um of ECO 1's registers, against its 120 added cells | 201 spares, every one of the 21 functions covered | `make spare_report` |
+| Ties, clock and scan | no floating input; spares off the clock tree and the chains, the chains unchanged | 2,563 inputs tied, 0 floating, 0 outputs loaded; 21,351 flops on the chains in release 1.1's order | `make spare_report`, `make spare_chains_same`, `make spare_scan_check` |
+| Frozen layout | pins, pin order, outline, placement and clock tree of release 1.1 | 0 changes each; 1,059 cells added, 298 nets rerouted (goals 1,100 and 320) | runs/signoff_10.rst |
+| Setup at SS, hold at FF | no negative slack | +28.1 ps, +6.7 ps (release 1.1: the same) | runs/signoff_10.rst |
+| Static drop, power | 3% per rail | 2.261% VDD, 1.506% VSS; 145.2 mW, leakage +1.3 uW | runs/signoff_10.rst, runs/spare_1.rst |
+| Router violations | none | 0; a trial change on a copy wired every spare output and routed with 0 | runs/spare_1.rst |
+| Views | read back within 3 ps, abstract of release 1.1's size and pins | 1.3 ps at SS, 0.6 ps at FF; abstract equal to release 1.1's | `make spare_views`, `make spare_lef_same` |
+| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF PASS | runs/signoff_10.rst |
+
 **Release 1.2. Both speed grades are signed off.** Release 1.2 adds the 1.5 GHz grade of release
 1.1 (doc/fast.rst): release 1.1's function laid out afresh with `clk` at 666 ps and `axil_clk` at
 1,332 ps, in release 1.1's outline with its pins in the same order, so that the chip can take either
@@ -105,13 +137,17 @@ Release 1.1 closes ECO 1: the interface and its review, the RTL and testbench pa
 stage on the routed layout, its frozen check and goals, its sign-off, checks and views. Release 1.2
 closes the 1.5 GHz grade: the study by path class, the plan and its review, the grade's layout in
 release 1.1's outline and pins with a routed repair that holds the clock tree, its sign-off, checks
-and views. No class needed restructured RTL.
+and views. No class needed restructured RTL. Release 1.3 closes the spare cells: the plan and its
+review, the stage on release 1.1's layout, the spare report with its bad inputs, a trial metal-only
+change, and the sign-off, checks and views of the new layout.
 
 Open: global routing leaves 1,765 tracks of overflow, over the east block's west edge and beside
 the keep-out, which detailed routing closes with no violation (signoff/pending); the 1.5 GHz
 grade's global route leaves 1,355 in the same places, also closed by detailed routing. The power and drop
 figures rest on the SRAM's typical-only model, with each SRAM at its Liberty power plus the 2 mW of
-the limits (5.9 mW), and are estimates.
+the limits (5.9 mW), and are estimates. Channels 1 to 3 hold no spare group, so 15.75% of release
+1.3's free sites lie beyond 25 um of a spare, up to 140.5 um (signoff/pending, `spare_reach`), and
+the 1.5 GHz grade has no spare cells yet.
 
 ## Using it
 
@@ -126,7 +162,8 @@ tools that tools/README.rst lists with the step each one runs.
                      # and scan checks, every project check on a bad input, and for ECO 1 its
                      # synthesis, layout stage, flow figures, equivalence, bench with coverage,
                      # mutants and the frozen check, and its floorplan, slice and scan checks,
-                     # and the 1.5 GHz grade's synthesis, layout, flow figures and equivalence;
+                     # the 1.5 GHz grade's synthesis, layout, flow figures and equivalence, and
+                     # the spare-cell stage with its flow figures, frozen check and spare report;
                      # ends on "N passed, M failed"
     make synth       # netlist in build/synth
     make place       # floorplan and placement in build/pnr
@@ -139,10 +176,18 @@ tools that tools/README.rst lists with the step each one runs.
     make fast        # the 1.5 GHz grade: release 1.1's function synthesized at 666 ps and laid
                      # out afresh, in build/fast/pnr
     make fast_views  # the grade's hand-off views, in build/fast/views, each read back
+    make spare       # release 1.3: the spare groups on release 1.1's final layout (SPARE_START
+                     # names another final database), in build/pnr/results/asap7/mle/spare
+    make spare_report  # the groups against the plan's targets, from the routed DEF
+    make spare_trial # a trial metal-only change on a copy of release 1.3's database
     make signoff     # from a clean checkout: release 1.0's layout, its whole sign-off, views and
                      # project checks (vt_share, reset4, layout_check, slice_check, scan_check,
-                     # full_loop, equiv, bad_inputs), then the same for ECO 1 (mle_eco1) and
-                     # for the 1.5 GHz grade (mle_fast, with fast_lef_same)
+                     # full_loop, equiv, bad_inputs), then the same for ECO 1 (mle_eco1), for
+                     # the 1.5 GHz grade (mle_fast, with fast_lef_same) and for the spare cells
+                     # (mle_spare, with spare_lef_same, spare_chains_same, spare_report and their
+                     # bad inputs); LEVELS="mle_spare" signs off a subset of the four levels and
+                     # builds what they start from; the five worst setup paths at SS and hold
+                     # paths at FF of each level go to build/signoff/LEVEL.worst.rst
 
 Release 1.0 is built by `make final` from this checkout or from tag v1.0, and gives the same
 database. Release 1.1 is built by `make eco1`, which applies eco/rtl.patch and eco/tb.patch to a
@@ -153,7 +198,9 @@ registers into release 1.0's final database with eco/layout.tcl, and runs the fi
 the same patches to a copy in build/fast/src with the grade's constraints (constraints/fast),
 synthesizes it at 666 ps and runs every layout stage with flow/fast.mk in build/fast/pnr; `make
 fast_picture` draws its placed and routed pictures, and `make fast_classes` lists a stage's setup
-misses by class (doc/fast.rst).
+misses by class (doc/fast.rst). Release 1.3 is built by `make spare`, which places the groups of
+spare/plan.toml on release 1.1's final database with scripts/spare_plan.py and spare/layout.tcl,
+ties and routes them, and runs the final stage; `make spare_picture` draws doc/spare.png.
 
 From a clean checkout of commit bd3e5d7 with an empty home folder, `make signoff` took 3 h 17 min
 on eight threads and ended with SIGNOFF PASS for mle, mle_eco1 and mle_fast, every recorded figure
@@ -194,17 +241,18 @@ gives the details.
 
 | Folder | Contents |
 |---|---|---|---|---|---|
-| doc/ | specification (plan.rst), ports and registers (interface.rst), ECO 1 (eco1.rst), the 1.5 GHz grade (fast.rst), review table (design_review.rst), integration notes |
+| doc/ | specification (plan.rst), ports and registers (interface.rst), ECO 1 (eco1.rst), the 1.5 GHz grade (fast.rst), spare cells (spare.rst, spare_report.txt), review table (design_review.rst), integration notes |
 | model/ | Python reference model and the generator of tests/cases/ |
 | gen/ | schedule generator; writes rtl/mle_schedule.v and checks it against the model |
 | rtl/ | the design, one module per file |
 | tb/ | top-level testbench and simulation models |
 | tests/ | unit tests, the four-state reset check, test vectors, the checks' bad inputs, and the comparison and model checks of the surviving mutants (tests/mutants.mk, outside CI) |
 | eco/ | ECO 1: the RTL and testbench patches, the changed registers, the layout ECO script and its picture script |
+| spare/ | release 1.3: the spare-cell plan's parameters, ECO 1's registers, the stage and the trial change |
 | constraints/ | func, shift and flow constraints; the 1.5 GHz grade's func and flow constraints in constraints/fast |
 | flow/ | floorplan, power grid, scan, slice placement, clock tree and check scripts; the 1.5 GHz grade's settings (fast.mk) |
 | tools/ | synthesis script and the make includes of the tools |
-| signoff/ | sign-off configurations of both releases and of the 1.5 GHz grade, locked limits and the pending list |
+| signoff/ | sign-off configurations of the releases, of the 1.5 GHz grade and of the spare cells, locked limits and the pending list |
 | runs/ | run table and records |
 
 The design is one flat level, so there is no timing across levels to check, and no script for it.
