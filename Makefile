@@ -465,7 +465,7 @@ SPARE_CONFIG := signoff/mle_spare.toml
 include tools/spare.mk
 
 SPARE_CHECKS ?= spare_vt_share spare_reset4 spare_layout_check spare_slice_check spare_scan_check spare_chains_same \
-  spare_full_loop spare_equiv spare_lef_same spare_report bad_spare_scan bad_spare_chains bad_spare_report
+  spare_full_loop spare_equiv spare_lef_same spare_report bad_spare_scan bad_spare_chains bad_spare_floorplan bad_spare_report
 
 .PHONY: spare spare_flow_gate spare_frozen spare_views spare_picture spare_trial bad_spare_chains $(SPARE_CHECKS)
 spare: $(SPARE_RESULTS)/6_final.odb $(ECO1_DESIGN)

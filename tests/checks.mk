@@ -5,7 +5,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 CHECKS_THREADS ?= 2
 BAD_DIR = $(CHECKS_DIR)/bad
 
-.PHONY: scan_check bad_inputs bad_scan bad_spare_scan bad_vt_share bad_flow_gate bad_reset4 bad_full_loop bad_floorplan bad_routed bad_slice bad_eco_cones
+.PHONY: scan_check bad_inputs bad_scan bad_spare_scan bad_spare_floorplan bad_vt_share bad_flow_gate bad_reset4 bad_full_loop bad_floorplan bad_routed bad_slice bad_eco_cones
 .PHONY: bad_views bad_view_gds bad_view_lef bad_view_lib bad_view_spef bad_lef_same
 
 # $(call expect_failure,FOLDER,MESSAGES) passes only if the check run in FOLDER ended with a
@@ -177,6 +177,25 @@ bad_routed:
 	$(call layout_check_run,$(BAD_DIR)/routed,scripts/check_routed.tcl)
 	$(call expect_failure,$(BAD_DIR)/routed,'^grid-opening +FAIL .*signal' '^layers +FAIL .* [1-9][0-9]* wire shapes above M7' \
 	  'floorplan check: 2 of 12 checks missed')
+
+# floorplan check on a layout with spare cells: a spare flop clocked from a leaf of the tree is no
+# longer counted apart, and the chains then miss it
+BAD_SPARE_DB ?= $(SPARE_RESULTS)/6_final.odb
+
+bad_spare_floorplan: export FAULT_DB_IN = $(BAD_SPARE_DB)
+bad_spare_floorplan: export FAULT_DB_OUT = $(BAD_DIR)/spare_floorplan/faulty.odb
+bad_spare_floorplan: export CHECK_DB = $(BAD_DIR)/spare_floorplan/faulty.odb
+bad_spare_floorplan: export CHECK_NETLIST = $(PNR_RESULTS)/1_2_yosys.v
+bad_spare_floorplan: export MIN_ROUTING_LAYER = M2
+bad_spare_floorplan: export MAX_ROUTING_LAYER = M7
+bad_spare_floorplan: export CHECK_SPARE_PREFIX = spare_
+bad_spare_floorplan:
+	@test -f "$(BAD_SPARE_DB)" || { echo "$@: no layout with spare cells '$(BAD_SPARE_DB)'"; exit 1; }
+	rm -rf $(BAD_DIR)/spare_floorplan && mkdir -p $(BAD_DIR)/spare_floorplan
+	$(call layout_script,tests/bad/spare_floorplan_faults.tcl,$(BAD_DIR)/spare_floorplan/faults.txt)
+	$(call layout_check_run,$(BAD_DIR)/spare_floorplan,scripts/check_routed.tcl)
+	$(call expect_failure,$(BAD_DIR)/spare_floorplan,'^scan-chains +FAIL 21351 of 21352 scan flops on 16 chains .* 81 spare flops off them' \
+	  'floorplan check: 1 of 12 checks missed')
 
 # ECO cones: the changed registers listed without the batch counter, which reads the new clear
 bad_eco_cones: $(ECO1_NETLIST) $(SYNTH_NETLIST)
