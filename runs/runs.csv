@@ -49,3 +49,5 @@ ci_clean_5,2026-12-27,bd3e5d7,test,17,0,9,1765,0,107880,,clean clone running .ci
 release_4,2026-12-27,bd3e5d7,signoff,28,0,7,1765,0,90177,16316,release 1.2: make signoff of a clean clone with an empty home folder in 3 h 17 min: SIGNOFF PASS for mle mle_eco1 and mle_fast with every recorded figure equal; every project check and bad input passed on all three layouts; the grade's setup +12.2 ps at 666 ps and hold +7.1 ps at FF; all three final DEFs byte-identical to the working tree's
 spare_1,2026-12-27,f7e2f7e,final,17,0,9,1765,0,108980,16453,release 1.3: 41 spare groups (1100 cells) on release 1.1's final database; 6 um clear of overflow with the field's east column at 142 um; 212 start nets with other wires and 1 clock net; sign-off +28.1 ps at SS and +6.7 ps at FF as release 1.1; reach 84.25% (channels hold no group); trial change routed 1018 nets with 0 violations
 release_5,2026-12-27,f7e2f7e,signoff,28,0,7,1765,0,90177,16453,release 1.3 whole sign-off with --record in 36 min: SIGNOFF PASS; pins pin order outline placement and clock tree frozen against release 1.1 with 1059 cells added and 298 nets rerouted; 145.2 mW; drop 2.261%
+ci_clean_6,2026-12-27,5033ff0,test,17,0,9,1765,0,108980,,clean clone running .ci/run with an empty home folder: make test 33 passed and 0 failed in 39 min; the spare stage 55 s, its flow gate, frozen check 180 s and spare report 8 s; all four final DEFs byte-identical to the working tree's
+release_6,2026-12-27,5033ff0,signoff,28,0,7,1765,0,90177,16453,release 1.3: make signoff LEVELS=mle_spare of a clean clone with an empty home folder in 55 min: SIGNOFF PASS with all 18 recorded figures equal and goals met; every check and bad input of release 1.3 passed; make final eco1 fast then gave the four final DEFs byte-identical in 5 min

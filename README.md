@@ -29,7 +29,10 @@ targets but one: the channels between the east stacks hold no group by the plan,
 free sites, all of them outside the channels, lie within 25 um of a spare (signoff/pending,
 `spare_reach`). doc/spare.png marks the groups (control groups in red) and their 25 um reach.
 The 1.5 GHz grade has no spare cells yet. Release 1.3 is commit 5033ff0 (tag v1.3); its layout is
-that of the stage at commit f7e2f7e (runs/spare_1.rst).
+that of the stage at commit f7e2f7e (runs/spare_1.rst). From a clean checkout of 5033ff0 with an
+empty home folder, `make signoff LEVELS=mle_spare` ended SIGNOFF PASS with every recorded figure
+equal and every project check and bad input passed in 55 minutes, and `make final eco1 fast` gave
+the final DEFs of releases 1.0 and 1.1 and of the 1.5 GHz grade byte for byte (runs/signoff_11.rst).
 
 ![spare groups](doc/spare.png)
 
@@ -202,6 +205,10 @@ misses by class (doc/fast.rst). Release 1.3 is built by `make spare`, which plac
 spare/plan.toml on release 1.1's final database with scripts/spare_plan.py and spare/layout.tcl,
 ties and routes them, and runs the final stage; `make spare_picture` draws doc/spare.png.
 
+From a clean checkout of commit 5033ff0 (release 1.3) with an empty home folder, `.ci/run` ended
+"33 passed, 0 failed" in 39 minutes, and `make signoff LEVELS=mle_spare` took 55 minutes and
+ended with SIGNOFF PASS for mle_spare and every check and bad input of release 1.3 passed; the four
+final DEFs were byte-identical to the working tree's (runs/signoff_11.rst).
 From a clean checkout of commit bd3e5d7 with an empty home folder, `make signoff` took 3 h 17 min
 on eight threads and ended with SIGNOFF PASS for mle, mle_eco1 and mle_fast, every recorded figure
 equal, and every project check and bad input passed on all three layouts (runs/signoff_9.rst).
