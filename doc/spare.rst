@@ -123,7 +123,10 @@ A later metal-only change that uses a spare flop:
    its clock (a net that the clock reaches through buffers and inverters only), a clock gate's
    clock input included; at the east end of the south band every nearby register is gated, and a
    register's leaf would be 43 to 69 um away where such a pin is 22 to 37 um away. The spare report
-   gives each group's distance to the nearest such pin;
+   gives each group's distance to the nearest such pin. A flop so clocked is among the block's
+   earliest ``clk`` pins (about 124 ps at FF, against up to about 195 ps at the deepest gated
+   register in the trial of ``runs/spare_1.rst``), so a short path from it into a gated register
+   needs its hold checked;
 2. cuts the scan input and scan enable from the tie net, and stitches the flop into the nearest of
    the shortest chains of its clock (``axil_clk`` flops on chain 0), between two flops of that chain
    at its place from west to east, as ECO 1 did; its scan enable joins that chain's enable net;

@@ -34,6 +34,8 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The spare cells drive nothing, and every input of theirs is on a tie-low cell of their group; the
+# equivalence, rtl and structure checks take them with no entry (runs/signoff_10.rst)
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
