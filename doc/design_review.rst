@@ -384,9 +384,9 @@ record in ``runs/``, and a record that does not exist yet is marked "to be run".
        ``spare_g23_buf_1/Y``, ``spare_g24_and2_1/Y`` and ``spare_g41_buf_2/Y`` had none.
      - medium
      - The placer reads the start's congestion report and takes the nearest place with room and
-       no overflow within 6 um. A clearance of 10 um left 2 field sites of 295,724 beyond reach.
-       Two groups still stand within 6 um of overflow, at (99, 85) with 16 tracks and at (138, 70)
-       with one.
+       no overflow within 6 um. A clearance of 10 um left 2,026 of the field's 295,724 free sites
+       beyond reach, and 6 um with the field's east column at 142 um leaves none. Two groups still
+       stand within 6 um of overflow, at (99, 85) with 16 tracks and at (138, 70) with one.
      - fixed in the stage
      - The trial metal change of ``runs/spare_1.rst``, which wires every spare output of every
        group and routes them.
