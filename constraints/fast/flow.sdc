@@ -54,7 +54,7 @@ set_output_delay {*}$axil -max 710 $axil_outputs
 set_output_delay {*}$axil -min 0 $axil_outputs
 
 # test ports
-# scan_en is static in both modes: sign-off holds it at 0 in func and times it at 10 ns in shift.
+# scan_en is static in both modes: sign-off holds it at 0 in func and at 1 in shift.
 # The flow leaves it free only so that the shift paths get hold repair, and gives it no budget.
 # scan_in reaches only the first scan input of each chain, which shifts at 10 ns, so it has none either
 set scan_inputs [get_ports {scan_en scan_in*}]
