@@ -13,12 +13,13 @@ Views
 ``make views`` writes the hand-off views of both releases and reads each one back: those of release
 1.0's final layout to ``build/views/``, and those of release 1.1, the layout of ECO 1, to
 ``build/eco1/views/``. ``make fast_views`` writes those of the 1.5 GHz grade to
-``build/fast/views/``, with the grade's constraints, and ``make spare_views`` those of release
-1.3, the layout with spare cells (spare.rst), to ``build/spare/views/``. They take the layouts as
-they stand and never rebuild them. ``make signoff`` runs them after each layout and its sign-off. Both releases and the
-grade have the same outline, pins, keep-out and supply grid, so the abstracts differ only inside
-the obstructions; ``make fast_lef_same`` and ``make spare_lef_same`` hold the grade's and release
-1.3's abstracts to release 1.1's size and to each pin's direction, use and shapes.
+``build/fast/views/``, with the grade's constraints, and ``make spare_views`` those of release 1.3,
+the layout with spare cells (spare.rst), to ``build/spare/views/``. They take the layouts as they
+stand and never rebuild them. ``make signoff`` runs them after each layout and its sign-off. Both
+releases and the grade have the same outline, pins, keep-out and supply grid, so the abstracts
+differ only inside the obstructions; ``make fast_lef_same`` and ``make spare_lef_same`` hold the
+grade's and release 1.3's abstracts to release 1.1's size and to each pin's direction, use and
+shapes.
 
 ================================  ==============================================================
 File                              Content
@@ -87,12 +88,12 @@ SPEF     OpenSTA, read onto ``mle.v``: loaded nets without full parasitics      
 Both sides of the timing comparison take the port delays from the edges at the clock ports, because
 the wrapper has no register to refer to. The model is written by the router's timer and read by
 OpenSTA. The router's timer would by default take two inputs of a gate that share one net as
-switching together, which the sign-off does not, so the model session times them one at a time.
-With that default the models read hold up to 8.4 ps short at the ready and valid outputs behind the
-reset synchronizers. The limit leaves room for the tables' interpolation. The reset ports are shown
-but not held to the limit. A driver without a load (an unread input, a spare tie cell, an unused adder output) has
-no wire, and is not counted in the SPEF check. ``make bad_inputs`` runs each read-back on a faulty
-copy of its view.
+switching together, which the sign-off does not, so the model session times them one at a time. With
+that default the models read hold up to 8.4 ps short at the ready and valid outputs behind the reset
+synchronizers. The limit leaves room for the tables' interpolation. The reset ports are shown but
+not held to the limit. A driver without a load (an unread input, a spare tie cell, an unused adder
+output) has no wire, and is not counted in the SPEF check. ``make bad_inputs`` runs each read-back
+on a faulty copy of its view.
 
 On both releases' layouts every view is built and every read-back passes (``runs/views_1.rst``):
 
@@ -160,15 +161,15 @@ The exact pin positions are in the LEF.
 The delays are the external part of each path, counted from the edge of the port's clock at the
 block's clock port. Every minimum delay is 0.
 
-=====================  ===============  ===========  ============  ===================  ========
-Ports                  Clock            Input (max)  Output (max)  Driver               Load
-=====================  ===============  ===========  ============  ===================  ========
-``s_axis_*``           ``clk``          320 ps       320 ps        BUFx2_ASAP7_75t_R    4 fF
-``m_axis_*``           ``clk``          285 ps       285 ps        BUFx2_ASAP7_75t_R    4 fF
-``s_axil_*``           ``axil_clk``     710 ps       710 ps        BUFx2_ASAP7_75t_R    8 fF
-``clk``, ``axil_clk``                                              BUFx4_ASAP7_75t_R
-all, ``shift`` mode    both             3.0 ns       3.0 ns        BUFx2_ASAP7_75t_R    4 fF
-=====================  ===============  ===========  ============  ===================  ========
+==================================  ================  ===========  ============  ===================  ========
+Ports                               Clock             Input (max)  Output (max)  Driver               Load
+==================================  ================  ===========  ============  ===================  ========
+``s_axis_*``                        ``clk``           320 ps       320 ps        BUFx2_ASAP7_75t_R    4 fF
+``m_axis_*``                        ``clk``           285 ps       285 ps        BUFx2_ASAP7_75t_R    4 fF
+``s_axil_*``                        ``axil_clk``      710 ps       710 ps        BUFx2_ASAP7_75t_R    8 fF
+``clk``, ``axil_clk``                                                            BUFx4_ASAP7_75t_R
+all but ``test_mode``, ``scan_en``  both (``shift``)  3.0 ns       3.0 ns        BUFx2_ASAP7_75t_R    4 fF
+==================================  ================  ===========  ============  ===================  ========
 
 
 Clocks
@@ -259,8 +260,10 @@ Scan
 The block is full scan with 16 chains. Chain k runs from ``scan_in[k]`` on the west edge to
 ``scan_out[k]`` on the east edge. Chain 0 holds the ``axil_clk`` registers and chains 1 to 15 the
 ``clk`` registers, and no chain mixes clocks. ``test_mode`` and ``scan_en`` are 1 for shift, and
-both clocks run at 10 ns. Clock gates are transparent while ``scan_en`` is 1. ``scan_out`` is held
-at 0 while ``test_mode`` is 0, so the chip may leave the scan outputs unconnected in functional use.
+both clocks run at 10 ns. ``scan_en`` changes only while both clocks are stopped, at least one shift
+period (10 ns) before the next clock edge. Clock gates are transparent while ``scan_en`` is 1.
+``scan_out`` is held at 0 while ``test_mode`` is 0, so the chip may leave the scan outputs
+unconnected in functional use.
 
 ==================  ===============
 Chain               Length (flops)

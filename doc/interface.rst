@@ -176,12 +176,12 @@ Ports
    * - ``test_mode``
      - 1
      - in
-     - static
+     - static (0 in ``func``, 1 in ``shift``)
      - west
    * - ``scan_en``
      - 1
      - in
-     - static in ``func``, both clocks in ``shift``
+     - static (0 in ``func``, 1 in ``shift``)
      - west
    * - ``scan_in``
      - 16
@@ -344,9 +344,10 @@ for N batches of loop length L. The bound is
 
    step_cycles * LANES <= 190,000
 
-where LANES is the number of multiplier lanes that CONFIG reports. At three lanes that is 63,333
-cycles per step. The bound applies to the short loops that a testbench runs and to the full loop of
-63 steps.
+where LANES is the number of multiplier lanes that CONFIG reports. The block is built with three
+lanes, for which the bound is 63,333 cycles per step, and meets it for the short loops that a
+testbench runs and for the full loop of 63 steps. The RTL also builds with nine lanes, which do not
+meet it (plan.rst, Lane count).
 
 
 Normal operation
@@ -354,23 +355,26 @@ Normal operation
 
 After both resets the host sends a coefficient packet and waits until STATUS.COEF_VALID is 1. It
 then writes CTRL with ENABLE = 1 and the loop length, and sends points packets. Each accepted points
-packet becomes one job in a queue of four. Jobs leave the queue in order, while ENABLE is 1, and a
-computed job starts when the batch before it has finished its computation. The next batch's points
-are received while the current batch runs, and results stream out while the next batch runs.
+packet becomes one job in a queue of four, no later than 24 ``clk`` cycles after its last beat. Jobs
+leave the queue in order, while ENABLE is 1, and a computed job starts when the batch before it has
+finished its computation. The next batch's points are received while the current batch runs, and
+results stream out while the next batch runs.
 
 The first beat of a packet is not taken until the packet before it has ended and the block can
 accept this one. A points packet waits while four jobs are queued, and a coefficient packet waits as
 described under Rejected packets. A points packet may start while the points of the next batch
 still wait for their batch to start. The block then takes its first element and two more beats and
-holds ``s_axis_tready`` low until that batch has started. ``s_axis_tready`` can also be low at any
-other beat.
+holds ``s_axis_tready`` low until that batch has started. A packet that ends within those beats
+becomes a job and is counted once that batch has started, and the next packet waits at its first
+beat until then. ``s_axis_tready`` can also be low at any other beat.
 
 ``m_axis_tvalid``, once high, stays high with stable data until the beat is handshaken. The output
-sends at most one beat every second cycle, and the results of a computed batch take at least 768
-cycles to send (those of a rejected batch at least 288). If ``m_axis_tready`` stays low, the block
-finishes its running batch, keeps the results, and stops before it would overwrite them, and the
-input eventually stops accepting. No result is lost or reordered by backpressure. There is no bound
-on the time from a points packet to its results other than the throughput above.
+sends at most one beat every second cycle. The last beat of a computed batch's results is handshaken
+at least 756 cycles after its first, and that of a rejected batch at least 286 cycles after. If
+``m_axis_tready`` stays low, the block finishes its running batch, keeps the results, and stops
+before it would overwrite them, and the input eventually stops accepting. No result is lost or
+reordered by backpressure. There is no bound on the time from a points packet to its results other
+than the throughput above.
 
 ``s_axis_tuser`` is read on the first beat of a packet only.
 
@@ -446,8 +450,7 @@ Offset   Name              Access  Reset value   Content
      - REVISION
      - RO
      - 1
-     - Design revision, from release 1.1. It reads 1 in release 1.1, which has CLEAR_BATCHES, and
-       0 in release 1.0.
+     - Design revision, from release 1.1. It reads 0 in release 1.0 and 1 in every later release.
    * - CTRL
      - 0
      - ENABLE
@@ -515,25 +518,28 @@ Offset   Name              Access  Reset value   Content
      - count
      - RO
      - 0
-     - Rejected points packets, counted at their last beat.
+     - Rejected points packets, counted no later than 24 ``clk`` cycles after their last beat (for a
+       packet held behind a waiting batch, see Normal operation).
    * - COEF_REJECTED
      - 31:0
      - count
      - RO
      - 0
-     - Rejected coefficient packets, counted at their last beat.
+     - Rejected coefficient packets, counted no later than 24 ``clk`` cycles after their last beat.
    * - BATCHES_DONE
      - 31:0
      - count
      - RO
      - 0
-     - Computed batches, counted no later than the first beat of their slot 0 result.
+     - Computed batches, counted no later than the cycle in which the first beat of their slot 0
+       result is offered.
 
 Bits not listed read 0 and ignore writes. Counters wrap at 2^32. BATCHES_DONE does not count
 rejected packets. The counters, the sticky bits, COEF_VALID, BUSY and OUTPUT_BUSY live in the
 ``clk`` domain and are read as levels. A read returns a level that is no older than 4 ``clk`` cycles
-before its AR handshake. The reset values of STATUS and the counters are restored by the ``clk``
-domain's reset, and those of CTRL by the ``axil_clk`` domain's reset.
+before its AR handshake. The bits of one STATUS read are sampled in the same ``clk`` cycle. The
+reset values of STATUS and the counters are restored by the ``clk`` domain's reset, and those of
+CTRL by the ``axil_clk`` domain's reset.
 
 A write changes only the bytes whose ``s_axil_wstrb`` bit is 1. The CLEAR_ERRORS and CLEAR_BATCHES
 bits take effect only if ``s_axil_wstrb[0]`` is 1, and a write with both bits set carries out both
@@ -546,8 +552,9 @@ AXI4-Lite responses
 The slave takes one write and one read at a time. It accepts AW and W in either order or in the same
 cycle, performs the write once it holds both, and gives one B response. The write takes effect at
 the ``axil_clk`` edge after the later of its AW and W handshakes, and ``s_axil_bvalid`` rises at
-that edge. The slave takes no further AW or W until the B response has been handshaken, and no
-further AR until the R response has been handshaken. Reads and writes proceed independently.
+that edge. ``s_axil_rvalid`` rises at the ``axil_clk`` edge after the AR handshake. The slave takes
+no further AW or W until the B response has been handshaken, and no further AR until the R response
+has been handshaken. Reads and writes proceed independently.
 
 Responses are OKAY (0b00) or SLVERR (0b10). A refused write changes nothing, and a refused read
 returns 0.
@@ -587,7 +594,7 @@ The ready and valid outputs of a domain are 0 from the moment its reset is asser
 completes at a clock edge at which the reset is low. After the reset rises they stay 0 for at least
 2 and at most 8 cycles of the domain's clock, and then follow the usual rules. A transfer offered in
 the first cycle after a reset ends is held by the master, as AXI requires, and is taken once the
-ready output rises.
+ready output rises, no later than 8 cycles of the domain's clock after the reset rises.
 
 .. list-table::
    :header-rows: 1
@@ -626,7 +633,8 @@ STATUS.CORE_RESET reads 1 no later than 4 ``axil_clk`` cycles after ``rst_n`` fa
 than 8 ``axil_clk`` cycles after it rises. When both resets are asserted together every register of
 the block returns to its reset value. Coefficient and scratch memory contents are not reset.
 
-In ``test_mode`` the reset synchronizers are bypassed and each reset acts directly.
+In ``test_mode`` the reset synchronizers are bypassed and each reset acts directly, and the ready
+and valid outputs stay 0 for at least 1 cycle after it rises.
 
 
 Concurrent requests
@@ -648,7 +656,8 @@ the order is free, both outcomes are allowed and a testbench must accept either.
    * - AW before W, W before AW, or both together
      - The same write, performed once, with one B response.
    * - CMD write while the ``clk`` domain is in reset
-     - SLVERR while STATUS.CORE_RESET reads 1, and the command is never carried out. A write answered
+     - SLVERR while STATUS.CORE_RESET reads 1, and the command is never carried out. The response
+       follows STATUS.CORE_RESET at the ``axil_clk`` edge that performs the write. A write answered
        OKAY just as ``rst_n`` falls is either carried out or absorbed by the reset. Either way the
        counters and sticky bits are 0 when the reset ends and no command is pending.
    * - CLEAR_ERRORS and a counted event in the same ``clk`` cycle
@@ -667,12 +676,14 @@ the order is free, both outcomes are allowed and a testbench must accept either.
        STATUS.CORE_RESET reads 0 is carried out as usual.
    * - ENABLE or LOOP_LEN written during a batch
      - The running batch keeps the values it started with. A write whose B handshake comes before
-       the first beat of a points packet is in force for that packet's batch. For a batch already
-       queued when the write completes, the order is free.
+       the first beat of a points packet is in force for that packet's batch. A write is in force for
+       every batch that starts 4 or more ``clk`` cycles after its B handshake, and for a batch that
+       starts earlier the order is free. A queued batch starts when the batch before it has finished
+       its computation.
    * - Coefficient packet during a batch
      - It waits at its first beat (``s_axis_tready`` low) until every earlier job has left the queue
-       and no batch is running. With ENABLE = 1 it is taken at the latest once every earlier result
-       has been sent.
+       and no batch is running. With ENABLE = 1 it is taken no later than 16 ``clk`` cycles after the
+       last beat of every earlier result.
    * - Points packet while COEF_VALID is 0
      - Accepted, rejected and counted. It gives four all-zero results in order.
    * - Output backpressure while the next batch ends

@@ -391,8 +391,8 @@ END's last bundle.
 A reject token is taken at once. Its zero job goes to the output unit after any computed job ahead
 of it, once the output unit is ready, and the output unit sends four all-zero results. The output
 unit sends at most one beat every second cycle. It reads a computed batch's results from the S1
-result area, one element per S1 host cycle, so a computed batch takes at least 768 cycles to send
-and a rejected one 288. It keeps one element while ``m_axis_tready`` is low. Results therefore leave
+result area, one element per S1 host cycle (interface.rst gives the shortest time to send them). It
+keeps one element while ``m_axis_tready`` is low. Results therefore leave
 in token order.
 
 
@@ -403,7 +403,7 @@ Clocks and resets
 Clock          Port        Period     Domain
 =============  ==========  =========  ==========================================================
 ``clk``        south       709 ps     everything except the register slave
-``axil_clk``   west        1,418 ps   AXI4-Lite slave, CTRL, command toggle, CORE_RESET copy
+``axil_clk``   west        1,418 ps   AXI4-Lite slave, CTRL, command toggle
 =============  ==========  =========  ==========================================================
 
 ``axil_clk`` is divided from the same source outside the block and rises with every second rising
@@ -441,8 +441,9 @@ Every ready and valid output is the AND of its logic with the synchronizer outpu
 distributed level. It drops as soon as the reset asserts and rises only after the logic behind it
 has left reset.
 
-The core reset state reaches the ``axil_clk`` domain only as the distributed level captured by one
-``axil_clk`` register. STATUS.CORE_RESET, the refusal of CMD writes and the clearing of the command
+The core reset state reaches the ``axil_clk`` domain only through one ``clk`` register
+(``core_reset_q`` in ``mle_status``), which samples ``rst_n`` and which the register slave reads
+directly. STATUS.CORE_RESET, the refusal of CMD writes and the clearing of the command
 toggle all use that one register and cannot disagree. The command toggle in the ``axil_clk`` domain
 flips on every accepted CLEAR_ERRORS, and from release 1.1 a second toggle beside it on every
 accepted CLEAR_BATCHES, with the same reset and the same copy in the core (eco1.rst). Each toggle is
@@ -476,8 +477,9 @@ is unread.
 Clock gates sit on the lane operand (A, B), sum (T) and result (R) registers, on each segment of the
 crossbar registers, on the bank write data and read registers and on idle add/subtract units. Their
 test enable is ``scan_en``, so every gated clock runs in shift. In ``test_mode`` the synchronizers
-are bypassed and each reset comes straight from its port. The flow's SDC holds ``test_mode`` at 0
-and leaves ``scan_en`` free, with no port budget, so that shift paths get hold repair.
+are bypassed and each reset comes straight from its port. The flow's SDC leaves ``test_mode`` and
+``scan_en`` free, with input delays of 0 ps, so that shift paths get hold repair. Only the
+sign-off's constraints hold them, at 0 in ``func`` and at 1 in ``shift``.
 
 
 Floorplan
@@ -881,13 +883,18 @@ LANES  Cells     Area (um2)  Outcome
 =====  ========  ==========  ==================================================================
 3      78,617    37,031      11,400 below 90,000, full loop 18% inside the throughput bound
 6      121,709   42,435      over 110,000 before the layout adds any cell
-9      157,890   47,562      26,037 cycles per step against a bound of 21,111
+9      157,890   47,562      24,320, 24,928 and 31,008 cycles per step at L = 1, 2 and 3, about
+                             31,211 at L = 6 and 26,636 over the full loop, against a bound of
+                             21,111
 =====  ========  ==========  ==================================================================
 
-The figures come from the trial synthesis (``runs/synth_trial.rst``), the three-lane row from the
-committed RTL and the others from the RTL before it. At nine lanes the add/subtract units, not the
-lanes, bound the step. ``LANES`` is 3 in ``rtl/mle.v``, and the schedule is generated for three
-lanes.
+The cells and areas come from the trial synthesis (``runs/synth_trial.rst``), the three-lane row
+from the committed RTL and the others from the RTL before it. The nine-lane cycles come from the
+present schedule generator, run for nine lanes in a scratch folder (``runs/lanes_9.rst``). It gives
+the batch lengths at L = 1, 2, 3 and 63, and the figure at L = 6 adds its step lengths to that at
+L = 3. At nine lanes the
+add/subtract units, not the lanes, bound the step, and the square takes 13 periods instead of 12.
+``LANES`` is 3 in ``rtl/mle.v``, and the schedule is generated for three lanes.
 
 Outline
 ~~~~~~~

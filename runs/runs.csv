@@ -51,3 +51,4 @@ spare_1,2026-12-27,f7e2f7e,final,17,0,9,1765,0,108980,16453,release 1.3: 41 spar
 release_5,2026-12-27,f7e2f7e,signoff,28,0,7,1765,0,90177,16453,release 1.3 whole sign-off with --record in 36 min: SIGNOFF PASS; pins pin order outline placement and clock tree frozen against release 1.1 with 1059 cells added and 298 nets rerouted; 145.2 mW; drop 2.261%
 ci_clean_6,2026-12-27,5033ff0,test,17,0,9,1765,0,108980,,clean clone running .ci/run with an empty home folder: make test 33 passed and 0 failed in 39 min; the spare stage 55 s, its flow gate, frozen check 180 s and spare report 8 s; all four final DEFs byte-identical to the working tree's
 release_6,2026-12-27,5033ff0,signoff,28,0,7,1765,0,90177,16453,release 1.3: make signoff LEVELS=mle_spare of a clean clone with an empty home folder in 55 min: SIGNOFF PASS with all 18 recorded figures equal and goals met; every check and bad input of release 1.3 passed; make final eco1 fast then gave the four final DEFs byte-identical in 5 min
+lanes_9,2026-12-28,none,schedule,,,,,,,,schedule generator for nine lanes on a scratch copy: 24320 24928 and 31008 cycles per step at L = 1 2 and 3 and 26636 over the full loop against a bound of 21111; SQUARE 13 periods against 12 at three lanes
