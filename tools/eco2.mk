@@ -35,7 +35,7 @@ $(PNR_STAMPS)/eco2.sha: $(ECO2_START).odb $(PNR_STAMPS)/kit.sha FORCE
 	  echo route $(PNR_ROUTE_ARGS))
 
 $(ECO2_RESULTS)/5_route.odb: $(PNR_STAMPS)/eco2.sha
-	rm -f $(ECO2_RESULTS)/5_* $(ECO2_RESULTS)/6_* $(ECO2_LOGS)/5_* $(ECO2_REPORTS)/5_* $(ECO2_REPORTS)/eco2*
+	rm -f $(ECO2_RESULTS)/5_* $(ECO2_LOGS)/5_* $(ECO2_REPORTS)/5_* $(ECO2_REPORTS)/eco2*
 	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS)
 	cp $(ECO2_START).odb $(ECO2_RESULTS)/5_eco2_start.odb
 	cp $(ECO2_START).sdc $(ECO2_RESULTS)/5_eco2_start.sdc

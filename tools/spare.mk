@@ -11,7 +11,7 @@ $(PNR_STAMPS)/spare.sha: $(SPARE_START).odb $(PNR_STAMPS)/kit.sha FORCE
 	  echo route $(PNR_ROUTE_ARGS); $(PYTHON) --version)
 
 $(SPARE_RESULTS)/5_route.odb: $(PNR_STAMPS)/spare.sha
-	rm -f $(SPARE_RESULTS)/5_* $(SPARE_RESULTS)/6_* $(SPARE_LOGS)/5_* $(SPARE_REPORTS)/5_*
+	rm -f $(SPARE_RESULTS)/5_* $(SPARE_LOGS)/5_* $(SPARE_REPORTS)/5_*
 	mkdir -p $(SPARE_RESULTS) $(SPARE_REPORTS)
 	cp $(SPARE_START).odb $(SPARE_RESULTS)/5_spare_start.odb
 	cp $(SPARE_START).sdc $(SPARE_RESULTS)/5_spare_start.sdc
