@@ -227,12 +227,12 @@ early: $(SYNTH_NETLIST) $(FLOW_PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(or $(FLOW_PLACED_DEF),$(SYNTH_NETLIST)) --out $(BUILD)/signoff/early -j $(THREADS)
 
 # The levels are the signed-off layouts: release 1.0 (mle), ECO 1 (mle_eco1), the 1.5 GHz grade
-# (mle_fast) and the spare cells (mle_spare); LEVELS names a subset. Each layout is built to its
+# (mle_fast), the spare cells (mle_spare) and ECO 2 (mle_eco2); LEVELS names a subset. Each layout is built to its
 # GDS first, and a final stage that fails on a listed miss still leaves the DEF and GDS that the
 # sign-off judges. The five worst setup paths at SS and hold paths at FF are written beside the
 # sign-off's folder for the run's record. The hand-off views and the project's checks follow, each
 # run to its end. A level builds the layouts it starts from without signing them off
-LEVELS ?= mle mle_eco1 mle_fast mle_spare
+LEVELS ?= mle mle_eco1 mle_fast mle_spare mle_eco2
 signoff:
 	status=0; \
 	for level in $(LEVELS); do \
@@ -257,8 +257,13 @@ signoff:
 	      $(SIGNOFF) run $(SPARE_CONFIG) --out $(BUILD)/signoff/mle_spare -j $(THREADS) || status=1; \
       $(PYTHON) scripts/worst_paths.py $(BUILD)/signoff/mle_spare > $(BUILD)/signoff/mle_spare.worst.rst || status=1; \
 	      $(MAKE) --no-print-directory -k spare_views $(SPARE_CHECKS) || status=1;; \
+	    mle_eco2) \
+	      $(MAKE) --no-print-directory eco2 || true; \
+	      $(SIGNOFF) run $(ECO2_CONFIG) --out $(BUILD)/signoff/mle_eco2 -j $(THREADS) || status=1; \
+      $(PYTHON) scripts/worst_paths.py $(BUILD)/signoff/mle_eco2 > $(BUILD)/signoff/mle_eco2.worst.rst || status=1; \
+	      $(MAKE) --no-print-directory -k eco2_views $(ECO2_CHECKS) || status=1;; \
 	    *) \
-	      echo "signoff: no level $$level; the levels are mle, mle_eco1, mle_fast and mle_spare"; status=1;; \
+	      echo "signoff: no level $$level; the levels are mle, mle_eco1, mle_fast, mle_spare and mle_eco2"; status=1;; \
 	  esac; \
 	done; \
 	exit $$status
@@ -548,12 +553,108 @@ spare_picture: $(SPARE_RESULTS)/6_final.odb
 	$(PYTHON) scripts/spare_marks.py $(SPARE_RESULTS)/spare_plan.tsv $(SPARE_DIR)/picture_full.png $(SPARE_DIR)/picture.png \
 	  --die 304.668 203.04
 
+# ECO 2 on release 1.3
+# The patches in eco2/ follow eco/'s on a copy of the sources. The layout change is metal only: it
+# wires spare cells of release 1.3 in, and adds, moves and removes no cell. ECO2_START names the
+# final database that it starts from
+ECO2_DIR := $(BUILD)/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_PATCHES := $(ECO1_PATCHES) eco2/rtl.patch eco2/tb.patch
+ECO2_DESIGN := $(ECO2_DIR)/design.json
+ECO2_CONFIG := signoff/mle_eco2.toml
+ECO2_START ?= $(SPARE_RESULTS)/6_final
+ECO2_RTL_SOURCES = $(addprefix $(ECO2_SRC)/,$(RTL_SOURCES))
+
+.PHONY: eco2_src
+eco2_src: $(ECO2_DESIGN)
+
+$(ECO2_DIR)/src.sha: FORCE
+	$(call content_stamp,$(ECO2_PATCHES) $(shell find $(ECO1_COPIED) -type f),patch --version | head -n 1)
+
+$(ECO2_SRC)/design.json: $(ECO2_DIR)/src.sha
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r --parents $(ECO1_COPIED) $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do patch -s -d $(ECO2_SRC) -p1 < $$patch; done
+
+$(ECO2_DESIGN): $(ECO2_SRC)/design.json scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py $< --root $(ECO2_SRC) > $@
+
+include tools/eco2.mk
+
+ECO2_CHECKS ?= eco2_vt_share eco2_reset4 eco2_layout_check eco2_slice_check eco2_scan_check eco2_chains_same \
+  eco2_full_loop eco2_equiv eco2_lef_same eco2_spare_report bad_eco2_handoff bad_eco2_spare_report
+
+.PHONY: eco2_synth eco2 eco2_flow_gate eco2_bench eco2_frozen eco2_views eco2_picture $(ECO2_CHECKS)
+eco2_synth: $(ECO2_NETLIST)
+
+eco2: $(ECO2_RESULTS)/6_final.odb $(ECO2_DESIGN)
+
+ECO2_GATE_DIR := $(ECO2_DIR)/gate
+eco2_flow_gate:
+	rm -rf $(ECO2_GATE_DIR)
+	mkdir -p $(ECO2_GATE_DIR)
+	cp $(PNR_LOGS)/*.json $(PNR_LOGS)/*.log $(ECO2_GATE_DIR)/
+	rm -f $(ECO2_GATE_DIR)/6_*
+	cp $(ECO2_LOGS)/*.json $(ECO2_GATE_DIR)/
+	$(PYTHON) scripts/flow_gate.py $(ECO2_GATE_DIR) --pending signoff/pending
+
+eco2_bench: $(ECO2_DESIGN)
+	$(SIGNOFF) run $(ECO2_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/eco2_ci -j $(THREADS)
+
+eco2_frozen: $(ECO2_DESIGN)
+	$(SIGNOFF) run $(ECO2_CONFIG) --only frozen --out $(BUILD)/signoff/eco2_frozen -j $(THREADS)
+
+eco2_vt_share: $(ECO2_RESULTS)/6_final.odb.v
+	$(PYTHON) scripts/vt_share.py $< --max-slvt 32
+
+eco2_reset4: $(ECO2_DESIGN)
+	$(MAKE) --no-print-directory reset4 RESET4_RTL=$(ECO2_SRC)/rtl RESET4_DIR=$(ECO2_DIR)/reset4
+
+eco2_layout_check: eco2-check
+eco2_slice_check: eco2-slice-check
+eco2_equiv: eco2-equiv
+
+eco2_scan_check: $(ECO2_RESULTS)/6_final.odb.v
+	$(MAKE) --no-print-directory scan_check SCAN_NETLIST=$< CHECKS_DIR=$(ECO2_DIR)/checks SCAN_CHAIN_ARGS="--spare spare_"
+
+eco2_chains_same: $(ECO2_RESULTS)/6_final.odb.v $(SPARE_RESULTS)/6_final.odb.v
+	$(call chains_same,$(ECO2_DIR)/chains,$(SPARE_RESULTS)/6_final.odb.v,$<)
+
+eco2_full_loop: $(ECO2_DESIGN)
+	$(MAKE) --no-print-directory full_loop FULL_LOOP_DIR=$(ECO2_DIR)/full_loop FULL_LOOP_BENCH=$(ECO2_SRC)/tb/mle_tb.sv \
+	  RTL_SOURCES="$(ECO2_RTL_SOURCES)" RTL_INCLUDES=$(ECO2_SRC)/rtl
+
+eco2_views:
+	$(MAKE) --no-print-directory layout_views VIEW_LAYOUT=$(ECO2_RESULTS)/6_final VIEWS_DIR=$(ECO2_DIR)/views
+
+# the new abstract against release 1.1's
+eco2_lef_same:
+	$(MAKE) --no-print-directory $(ECO1_DIR)/views/mle.lef VIEW_LAYOUT=$(ECO1_RESULTS)/6_final VIEWS_DIR=$(ECO1_DIR)/views
+	$(PYTHON) scripts/lef_same.py $(ECO1_DIR)/views/mle.lef $(ECO2_DIR)/views/mle.lef
+
+# the spare cells that remain, against the plan's targets; the cells that the ECO wired in are
+# counted as used
+eco2_spare_report:
+	@test -f $(ECO2_RESULTS)/6_final.def || { echo "eco2_spare_report: no layout; make eco2 writes it"; exit 1; }
+	$(PYTHON) scripts/spare_report.py $(ECO2_RESULTS)/6_final.def $(SPARE_REPORT_ARGS) \
+	  --used $$(cat $(ECO2_REPORTS)/eco2_spares.txt) --out $(ECO2_DIR)/spare_report.txt
+
+# the region of the change, the spare cells that it wired in highlighted
+eco2_picture: $(ECO2_RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(ECO2_RESULTS)/6_final.def \
+	  PICTURE_PNG=$(ECO2_DIR)/picture_full.png PICTURE_AREA="$$(cat $(ECO2_REPORTS)/eco2_area.txt)" \
+	  PICTURE_CELLS="$$(cat $(ECO2_REPORTS)/eco2_cells.txt)" \
+	  $(PICTURE_EXE) -gui eco/picture.tcl > $(ECO2_DIR)/picture.log 2>&1
+	convert $(ECO2_DIR)/picture_full.png -resize 600x -colors 64 PNG8:$(ECO2_DIR)/picture.png
+
 # the RTL from an unknown state through both resets, in four states
 include tools/reset4.mk
 
 # scan shift on the layout netlist, and each of the project's checks on a bad input
 include tests/checks.mk
 include tests/spare.mk
+include tests/eco2.mk
 -include tools/checks.mk
 
 # surviving mutants beside the design, and their model checks; outside continuous integration
@@ -566,8 +667,9 @@ include tests/mutants.mk
 TEST_STEPS ?= model bench reset4 synth floorplan place cts grt route final flow_gate equiv early layout_check slice_check scan_check bad_inputs \
   eco1_synth eco1 eco1_flow_gate eco1_equiv eco1_bench eco1_layout_check eco1_slice_check eco1_scan_check \
   fast_synth fast fast_flow_gate fast_equiv \
-  spare spare_flow_gate spare_frozen spare_report
-LAYOUT_STEPS := floorplan place cts grt route final eco1 spare
+  spare spare_flow_gate spare_frozen spare_report \
+  eco2_synth eco2 eco2_flow_gate eco2_equiv eco2_bench eco2_frozen
+LAYOUT_STEPS := floorplan place cts grt route final eco1 spare eco2
 TEST_DIR := $(BUILD)/test
 
 test:
@@ -592,4 +694,4 @@ test:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD)/synth $(EQ_DIR) $(BUILD)/views $(BUILD)/signoff $(BUILD)/test $(PNR_WORK) $(ECO1_DIR) $(FAST_DIR) $(SPARE_DIR)
+	rm -rf $(BUILD)/synth $(EQ_DIR) $(BUILD)/views $(BUILD)/signoff $(BUILD)/test $(PNR_WORK) $(ECO1_DIR) $(FAST_DIR) $(SPARE_DIR) $(ECO2_DIR)

@@ -419,6 +419,8 @@ def main():
     parser.add_argument("--slice-sites", required=True, help="assigned sites of the slice registers (TSV)")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--out", help="report file to write")
+    parser.add_argument("--used", nargs="+", action="extend", default=[], metavar="CELL",
+                        help="spare cells that a change has wired in; the figures count the others")
     args = parser.parse_args()
 
     report = Report()
@@ -505,6 +507,15 @@ def measure(args, report):
     # spares, by group
     spare_name = re.compile(r"%sg(\d\d)_([A-Za-z0-9]+)_(\d+)\Z" % re.escape(prefix))
     spares = sorted(name for name in components if name.startswith(prefix))
+    for name in args.used:
+        if name not in spares:
+            raise InputError("used cell %s is not a spare cell of the DEF" % name)
+    if args.used:
+        report.add("Used by a change: %s. The figures below count the %d other spare cells."
+                   % (", ".join("%s (%s)" % (name, components[name][0]) for name in args.used),
+                      len(spares) - len(args.used)))
+        report.add()
+    spares = [name for name in spares if name not in args.used]
     naming = []
     groups = collections.defaultdict(list)
     for name in spares:
