@@ -506,11 +506,12 @@ spare_trial: spare-trial
 spare_scan_check: $(SPARE_RESULTS)/6_final.odb.v
 	$(MAKE) --no-print-directory scan_check SCAN_NETLIST=$< CHECKS_DIR=$(SPARE_DIR)/checks SCAN_CHAIN_ARGS="--spare spare_"
 
-# the chains of the new netlist against those of its start, flop by flop in shift order; the bad
-# input is release 1.0's netlist against release 1.1's, whose ECO put four flops on the chains
+# the chains of the new netlist against those of its start, flop by flop in shift order, with tied
+# spare flops off the chains in either; the bad input is release 1.0's netlist against release
+# 1.1's, whose ECO put four flops on the chains
 # $(call chains_same,FOLDER,START,NEW)
 chains_same = ( mkdir -p $(1) && \
-  $(PYTHON) tests/scan/chains.py $(2) --include $(1)/start.svh --flops $(1)/start.tsv > $(1)/start.txt && \
+  $(PYTHON) tests/scan/chains.py $(2) --include $(1)/start.svh --spare spare_ --flops $(1)/start.tsv > $(1)/start.txt && \
   $(PYTHON) tests/scan/chains.py $(3) --include $(1)/new.svh --spare spare_ --flops $(1)/new.tsv > $(1)/new.txt && \
   { cmp $(1)/start.tsv $(1)/new.tsv || { echo "FAIL the chains differ from the start's"; exit 1; }; } && \
   echo "$$(grep -c . $(1)/new.tsv) flops on the chains in the start's order" )
