@@ -14,8 +14,12 @@ budgets, scan shift, the drop and the SLVT share through the sign-off's reports 
 first layout (runs/fast_1.rst), and X1 to X4 from the review of the spare-cell plan (spare.rst),
 which worked a floating spare input, a spare on a scan chain or clock net, pin access under the
 global route's overflow, the drop and leakage of the new cells, the equivalence and structure
-checks, and a register beside the stream output unit through the plan's first layout. The plans in
-plan.rst, interface.rst, fast.rst and spare.rst include every fix.
+checks, and a register beside the stream output unit through the plan's first layout, and Y1 to
+Y4 from the review of ECO 2 (eco2.rst), which traced the hand-off cycle by cycle for rejected and
+computed jobs, queued jobs, ENABLE = 0, waiting coefficient packets, resets and backpressure,
+checked the metal change against the synthesized netlists and timed the idle term's paths on
+release 1.0's routed layout. The plans in plan.rst, interface.rst, fast.rst, spare.rst and eco2.rst
+include every fix.
 
 Bench runs are runs of ``tb/mle_tb.sv`` with the plusarg shown. R1 and R4 in the last column are
 the assertions in ``rtl/mle_sequencer.v``, active in every bench run. Flow runs are named by their
@@ -413,3 +417,47 @@ record in ``runs/``, and a record that does not exist yet is marked "to be run".
      - fixed in the stage
      - ``spare.rpt`` of the stage and the frozen check's ``nets_rerouted`` goal of ``mle_spare``;
        sign-off ``clocks`` and ``slack``; ``runs/spare_1.rst``.
+   * - Y1
+     - The spare stands 29.6 um from the pins that it joins, and the idle term's slowest path,
+       ``good_pending_q`` to ``u_host_in.element_q[7]``, falls from +99.3 ps on release 1.0's
+       layout to +33.2 ps by the router's timer, near the block's worst of +28.1 ps. The stage
+       reports only paths through the spare, while it also reroutes the QN net of
+       ``job_valid_q``, which feeds the output unit's job start and a scan input.
+     - medium
+     - None in the change. Every path of the block is judged by the sign-off of the new layout.
+     - closed by the sign-off
+     - Sign-off ``slack`` and ``electrical`` of ``mle_eco2``: +28.1 ps of setup at SS and +6.8 ps
+       of hold at FF, release 1.3's paths; the idle term's paths are not among the five worst
+       (``runs/signoff_12.rst``).
+   * - Y2
+     - A read samples every second ``clk`` cycle, and a computed batch's hand-off falls on a fixed
+       parity after ``rst_n``. ``status_handoff`` sweeps the read phase for rejected jobs under
+       ``rst_n`` released in either half of ``axil_clk``, but for computed batches under the
+       second half only, where release 1.3's miss is seen. A miss on the other parity would
+       pass the test.
+     - low
+     - None. The full sweep of computed batches would double the test's 117 us of simulated time,
+       beyond the bench's run budget, and the idle term is internal, which a test that also runs on
+       the gate netlist cannot probe. The review's own cycle-by-cycle run of the patched RTL, outside
+       the project, found no cycle without a busy bit at either parity.
+     - open, listed weakness
+     - ``status_handoff`` (bench run, ``eco2/tb.patch``); ``make bad_eco2_handoff``.
+   * - Y3
+     - The BUSY row did not say that the bit covers the hand-off cycle from release 1.4, eco2.rst
+       called the idle term the inverse of BUSY, which also takes a queued token, and nothing
+       said that CONFIG.REVISION reads 1 in release 1.4 as in releases 1.1 to 1.3.
+     - low
+     - interface.rst's BUSY row gives the hand-off from release 1.4, and eco2.rst gives BUSY's
+       terms and says that no register tells release 1.4 apart.
+     - fixed in the documents
+     - interface.rst (STATUS, CONFIG); eco2.rst.
+   * - Y4
+     - After a points packet's last beat, STATUS reads neither busy bit until the packet becomes
+       a job, 15 ``clk`` cycles in the review's runs into an idle engine and 17 in the test's. A
+       host that polls at once sees an idle block.
+     - low
+     - The interface gives the job's latency (24 ``clk`` cycles at most) and the age of a read
+       (4 cycles), and eco2.rst tells the host to start polling 28 cycles after its last beat.
+     - fixed in the documents
+     - ``status_handoff`` checks rejected jobs from 5 cycles after the last beat and computed
+       ones from their first busy read.

@@ -14,12 +14,13 @@ Views
 1.0's final layout to ``build/views/``, and those of release 1.1, the layout of ECO 1, to
 ``build/eco1/views/``. ``make fast_views`` writes those of the 1.5 GHz grade to
 ``build/fast/views/``, with the grade's constraints, and ``make spare_views`` those of release 1.3,
-the layout with spare cells (spare.rst), to ``build/spare/views/``. They take the layouts as they
+the layout with spare cells (spare.rst), to ``build/spare/views/``, and ``make eco2_views`` those of
+release 1.4, ECO 2 (eco2.rst), to ``build/eco2/views/``. They take the layouts as they
 stand and never rebuild them. ``make signoff`` runs them after each layout and its sign-off. Both
 releases and the grade have the same outline, pins, keep-out and supply grid, so the abstracts
-differ only inside the obstructions; ``make fast_lef_same`` and ``make spare_lef_same`` hold the
-grade's and release 1.3's abstracts to release 1.1's size and to each pin's direction, use and
-shapes.
+differ only inside the obstructions; ``make fast_lef_same``, ``make spare_lef_same`` and ``make
+eco2_lef_same`` hold the grade's and releases 1.3's and 1.4's abstracts to release 1.1's size and to
+each pin's direction, use and shapes.
 
 ================================  ==============================================================
 File                              Content
@@ -110,7 +111,9 @@ release 1.1's size and every one of its 409 pins with the same shapes. Release 1
 as release 1.1's, 1.3 ps at SS and 0.6 ps at FF over 405 ports with no loaded net left without
 parasitics, and its abstract equals release 1.1's in size and pins (``runs/spare_1.rst``).
 Its spare cells drive nothing, so they appear in ``mle.v`` with their tie nets and change no arc
-of the models.
+of the models. Release 1.4's views read back alike, 1.3 ps at SS and 0.6 ps at FF over 405 ports
+with no loaded net left without parasitics, and its abstract equals release 1.1's
+(``runs/signoff_12.rst``).
 
 The GDS has no shape on M1 to M7 in the keep-out square and no layer outside the kit's table, and
 the abstract leaves the square open on M1 to M7 and the mesh opening open on M8 and M9. The SRAM

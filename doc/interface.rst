@@ -494,13 +494,14 @@ Offset   Name              Access  Reset value   Content
      - RO
      - 0
      - 1 while a job (computed or rejected) is queued, a batch runs, or a rejected job waits for
-       the output.
+       the output, and from release 1.4 while a job is handed to the output.
    * - STATUS
      - 3
      - OUTPUT_BUSY
      - RO
      - 0
-     - 1 while the output holds or sends a result.
+     - 1 while the output holds or sends a result. From release 1.4, BUSY or OUTPUT_BUSY reads 1
+       from the time a points packet becomes a job until the last beat of its last result packet.
    * - STATUS
      - 8
      - POINTS_ERROR

@@ -31,6 +31,22 @@ mle_eco1,setup_slack_ns,0.028145
 mle_eco1,synth_cells,90177
 mle_eco1,timed_endpoints,92694
 mle_eco1,wire_length_um,1.47297e+06
+mle_eco2,bench_lanes,3
+mle_eco2,bench_step_cycles,49248
+mle_eco2,cell_area_um2,16452.6
+mle_eco2,core_area_um2,61859.8
+mle_eco2,die_area_um2,61859.8
+mle_eco2,excepted_endpoints,75
+mle_eco2,exceptions,12
+mle_eco2,hold_slack_ns,0.006824
+mle_eco2,lane_cycles_per_step,147744
+mle_eco2,max_delays_ns,2.127
+mle_eco2,period_ns,0.709
+mle_eco2,power_mw,145.203
+mle_eco2,setup_slack_ns,0.028145
+mle_eco2,synth_cells,90115
+mle_eco2,timed_endpoints,92694
+mle_eco2,wire_length_um,1.47379e+06
 mle_fast,bench_lanes,3
 mle_fast,bench_step_cycles,49248
 mle_fast,cell_area_um2,16300.5

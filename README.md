@@ -14,6 +14,36 @@ edge, the west pair back to back, the compute field between the west and east bl
 keep-out square a third of the way in and a quarter up, the south band below. The placed layout is
 in doc/placed.png.
 
+**Release 1.4. STATUS busy across the hand-off, in metal only.** Release 1.4 is release 1.3's
+routed layout with one spare AND2 wired into the engine's idle term (doc/eco2.rst), so that
+STATUS.BUSY or STATUS.OUTPUT_BUSY reads 1 from the time a points packet becomes a job until the last
+beat of its last result packet (doc/interface.rst). In releases 1.0 to 1.3 and in the 1.5 GHz grade
+both bits read 0 in the one cycle in which a job is handed to the output unit, when no other job is
+queued. The fix is eco2/rtl.patch on top of ECO 1's patches. The testbench patch eco2/tb.patch adds
+the run status_handoff, which fails on release 1.3's RTL (`make bad_eco2_handoff`). The layout
+change is a scripted stage on release 1.3's final database (`make eco2`, eco2/layout.tcl with the
+change list eco2/changes.tcl), which adds, moves and removes no cell and reroutes four nets with 0
+router violations (runs/eco2_1.rst). The whole sign-off ends SIGNOFF PASS in both modes at SS, TT
+and FF, with pins, pin order, outline, base layers and clock tree frozen against release 1.3, 0
+cells added and 26 nets rerouted, +28.1 ps of setup at SS and +6.8 ps of hold at FF on release
+1.3's paths (runs/signoff_12.rst). Every project check passes on it, the read-back of its views
+included. CONFIG.REVISION still reads 1, so software cannot tell release 1.4 from releases 1.1 to
+1.3. doc/eco2.png shows the cells of the change. Releases 1.0 to 1.3 and the 1.5 GHz grade still
+rebuild byte for byte, and the grade does not carry the fix.
+
+| Target of release 1.4 | Limit | Result | Source |
+|---|---|---|---|
+| Function | BUSY or OUTPUT_BUSY from job to last result beat; every other rule as release 1.1 | status_handoff and the other 14 runs pass on the RTL and the final netlist; three 63-step batches exact | runs/signoff_12.rst, `make eco2_full_loop` |
+| Test of the fix | fails without it | status_handoff: 4 reads without a busy bit on release 1.3's RTL | `make bad_eco2_handoff`, runs/eco2_1.rst |
+| Metal only | no cell added, moved or removed; base layers, pins, outline and clock tree of release 1.3 | 0 changes each; 0 cells added; 26 nets rerouted (goal 40) | runs/signoff_12.rst |
+| Equivalence | final netlist proved equal to the patched RTL | proved | `make eco2_equiv` |
+| Setup at SS, hold at FF | no negative slack | +28.1 ps, +6.8 ps (release 1.3: +28.1, +6.7) | runs/signoff_12.rst |
+| Static drop, power | 3% per rail | 2.261% VDD, 1.507% VSS; 145.2 mW | runs/signoff_12.rst |
+| Spare cells | | 1 used, 1,099 left; reach as release 1.3 (listed) | `make eco2_spare_report` |
+| Views | read back within 3 ps, abstract of release 1.1's size and pins | 1.3 ps at SS, 0.6 ps at FF; abstract equal | `make eco2_views`, `make eco2_lef_same` |
+| Synthesized cells | at most 135,000 (1.5 times the 90,000 planned) | 89,677 by the size check (90,115 with buffers and ties) | runs/signoff_12.rst |
+| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF PASS | runs/signoff_12.rst |
+
 **Release 1.3. Spare cells for metal-only fixes.** Release 1.3 is release 1.1's routed layout with
 41 groups of spare cells, 1,100 cells in all, on its free row sites (doc/spare.rst): every cell of
 release 1.1 keeps its place, and the clock tree and routing are kept but for the groups' tie nets
@@ -142,7 +172,9 @@ closes the 1.5 GHz grade: the study by path class, the plan and its review, the 
 release 1.1's outline and pins with a routed repair that holds the clock tree, its sign-off, checks
 and views. No class needed restructured RTL. Release 1.3 closes the spare cells: the plan and its
 review, the stage on release 1.1's layout, the spare report with its bad inputs, a trial metal-only
-change, and the sign-off, checks and views of the new layout.
+change, and the sign-off, checks and views of the new layout. Release 1.4 closes the STATUS
+hand-off: the RTL and testbench patches, their review, the metal-only stage on release 1.3's
+layout, and its sign-off, checks and views.
 
 Open: global routing leaves 1,765 tracks of overflow, over the east block's west edge and beside
 the keep-out, which detailed routing closes with no violation (signoff/pending); the 1.5 GHz
@@ -150,7 +182,8 @@ grade's global route leaves 1,355 in the same places, also closed by detailed ro
 figures rest on the SRAM's typical-only model, with each SRAM at its Liberty power plus the 2 mW of
 the limits (5.9 mW), and are estimates. Channels 1 to 3 hold no spare group, so 15.75% of release
 1.3's free sites lie beyond 25 um of a spare, up to 140.5 um (signoff/pending, `spare_reach`), and
-the 1.5 GHz grade has no spare cells yet.
+the 1.5 GHz grade has no spare cells yet and does not carry release 1.4's fix. status_handoff sweeps
+the read phase of computed batches under one alignment of `rst_n` only (doc/design_review.rst, Y2).
 
 ## Using it
 
@@ -166,8 +199,9 @@ tools that tools/README.rst lists with the step each one runs.
                      # synthesis, layout stage, flow figures, equivalence, bench with coverage,
                      # mutants and the frozen check, and its floorplan, slice and scan checks,
                      # the 1.5 GHz grade's synthesis, layout, flow figures and equivalence, and
-                     # the spare-cell stage with its flow figures, frozen check and spare report;
-                     # ends on "N passed, M failed"
+                     # the spare-cell stage with its flow figures, frozen check and spare report,
+                     # and ECO 2's synthesis, stage, flow figures, equivalence, bench with
+                     # coverage and mutants, and frozen check; ends on "N passed, M failed"
     make synth       # netlist in build/synth
     make place       # floorplan and placement in build/pnr
     make final       # release 1.0: the routed layout, its DEF and GDS
@@ -183,12 +217,17 @@ tools that tools/README.rst lists with the step each one runs.
                      # names another final database), in build/pnr/results/asap7/mle/spare
     make spare_report  # the groups against the plan's targets, from the routed DEF
     make spare_trial # a trial metal-only change on a copy of release 1.3's database
+    make eco2        # release 1.4: ECO 2 in metal on release 1.3's final layout (ECO2_START
+                     # names another final database), in build/pnr/results/asap7/mle/eco2
+    make eco2_views  # release 1.4's hand-off views, in build/eco2/views, each read back
     make signoff     # from a clean checkout: release 1.0's layout, its whole sign-off, views and
                      # project checks (vt_share, reset4, layout_check, slice_check, scan_check,
                      # full_loop, equiv, bad_inputs), then the same for ECO 1 (mle_eco1), for
                      # the 1.5 GHz grade (mle_fast, with fast_lef_same) and for the spare cells
                      # (mle_spare, with spare_lef_same, spare_chains_same, spare_report and their
-                     # bad inputs); LEVELS="mle_spare" signs off a subset of the four levels and
+                     # bad inputs) and for ECO 2 (mle_eco2, with eco2_lef_same, eco2_chains_same,
+                     # eco2_spare_report, bad_eco2_handoff and bad_eco2_spare_report);
+                     # LEVELS="mle_eco2" signs off a subset of the five levels and
                      # builds what they start from; the five worst setup paths at SS and hold
                      # paths at FF of each level go to build/signoff/LEVEL.worst.rst
 
@@ -203,7 +242,11 @@ synthesizes it at 666 ps and runs every layout stage with flow/fast.mk in build/
 fast_picture` draws its placed and routed pictures, and `make fast_classes` lists a stage's setup
 misses by class (doc/fast.rst). Release 1.3 is built by `make spare`, which places the groups of
 spare/plan.toml on release 1.1's final database with scripts/spare_plan.py and spare/layout.tcl,
-ties and routes them, and runs the final stage; `make spare_picture` draws doc/spare.png.
+ties and routes them, and runs the final stage; `make spare_picture` draws doc/spare.png. Release
+1.4 is built by `make eco2`, which applies eco2/rtl.patch and eco2/tb.patch after ECO 1's patches
+to a copy in build/eco2/src, synthesizes it for the equivalence and sign-off, wires the spares that
+eco2/changes.tcl names into release 1.3's final database with eco2/layout.tcl, and runs the final
+stage; `make eco2_picture` draws doc/eco2.png.
 
 From a clean checkout of commit 5033ff0 (release 1.3) with an empty home folder, `.ci/run` ended
 "33 passed, 0 failed" in 39 minutes, and `make signoff LEVELS=mle_spare` took 55 minutes and
