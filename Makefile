@@ -589,7 +589,9 @@ ECO2_CHECKS ?= eco2_vt_share eco2_reset4 eco2_layout_check eco2_slice_check eco2
 .PHONY: eco2_synth eco2 eco2_flow_gate eco2_bench eco2_frozen eco2_views eco2_picture $(ECO2_CHECKS)
 eco2_synth: $(ECO2_NETLIST)
 
-eco2: $(ECO2_RESULTS)/6_final.odb $(ECO2_DESIGN)
+# the sign-off compares the layout with the synthesized netlist, which the metal-only stage itself
+# does not read
+eco2: $(ECO2_RESULTS)/6_final.odb $(ECO2_DESIGN) $(ECO2_NETLIST)
 
 ECO2_GATE_DIR := $(ECO2_DIR)/gate
 eco2_flow_gate:
