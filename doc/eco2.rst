@@ -21,8 +21,11 @@ The idle term also lets a waiting coefficient packet in. That packet is now take
 when it waits behind a job that is being handed over, which every rule of interface.rst allows.
 
 No register is added or changed in kind. The testbench test ``status_handoff``
-(``eco2/tb.patch``) reads STATUS back to back across the hand-off of a rejected job and of a
-computed batch, at every phase of the reads against the hand-off, and fails on release 1.3's RTL.
+(``eco2/tb.patch``) reads STATUS back to back across the hand-off of a rejected job, with and
+without a coefficient packet waiting behind it, and of a computed batch with a rejected job behind
+it. It starts the reads at each of three ``axil_clk`` phases after a round boundary, for rejected
+jobs under a core reset released in either half of ``axil_clk`` and for computed batches under one
+(design_review.rst, Y2), and fails on release 1.3's RTL.
 
 
 Physical change

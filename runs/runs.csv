@@ -54,3 +54,5 @@ release_6,2026-12-27,5033ff0,signoff,28,0,7,1765,0,90177,16453,release 1.3: make
 lanes_9,2026-12-28,none,schedule,,,,,,,,schedule generator for nine lanes on a scratch copy: 24320 24928 and 31008 cycles per step at L = 1 2 and 3 and 26636 over the full loop against a bound of 21111; SQUARE 13 periods against 12 at three lanes
 eco2_1,2026-12-28,eee94f8,eco,,,,,0,,,ECO 2 metal-only stage on release 1.3: spare_g20_and2_1 between the idle term's AND3 and AND4; 4 nets with pin changes and 19 start nets with other wires (0 clock); 0 router violations; +33.2 ps setup SS and +131.0 ps hold FF through the spare by the router's timer; final DEF byte-identical on a second run
 release_7,2026-12-28,eee94f8,signoff,28,0,7,1765,0,90115,16453,release 1.4 whole sign-off with --record in 57 min: SIGNOFF PASS; pins pin order outline base layers and clock tree frozen against release 1.3 with 0 cells added and 26 nets rerouted; hold +6.8 ps at FF; 145.2 mW; drop 2.261%; size check 89677 of at most 135000; size checks of mle mle_eco1 mle_spare and mle_fast pass at 89482 89756 89756 and 89441
+release_8,2026-12-28,905354b,signoff,28,0,7,1765,0,90115,16453,release 1.4: make signoff LEVELS=mle_eco2 of a clean clone with an empty home folder in 104 min: SIGNOFF PASS with all 18 recorded figures equal and goals met; every check and bad input of release 1.4 passed; five final DEFs byte-identical
+ci_clean_7,2026-12-28,905354b,test,,,,,0,,,clean clone running .ci/run with an empty home folder beside the clean sign-off: make test 39 passed and 0 failed in 95 min; ECO 2's steps 20 min

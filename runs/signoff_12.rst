@@ -31,8 +31,8 @@ The frozen check kept release 1.3's pins, pin order, outline, base layers and cl
 changes each, and gave 0 cells added, removed, resized or moved and 26 nets rerouted, within the
 goals of at most 0 and 40. The equivalence checks proved the new netlist equal to the synthesized
 netlist of the twice-patched RTL and to that RTL. The size check found 89,677 cells against at most
-135,000 (1.5 times the 90,000 planned). The bench ran 15 runs, status_handoff among them, on the RTL
-and on the synthesized and final netlists from three random starts and from all ones.
+135,000 (1.5 times the 90,000 planned). The bench's 11 runs, status_handoff among them, passed on the
+RTL, and on the synthesized and final netlists from three random starts and from all ones.
 
 =====================================  ==================  ==================  ==================
 Figure                                 SS                  TT                  FF

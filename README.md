@@ -29,11 +29,14 @@ cells added and 26 nets rerouted, +28.1 ps of setup at SS and +6.8 ps of hold at
 1.3's paths (runs/signoff_12.rst). Every project check passes on it, the read-back of its views
 included. CONFIG.REVISION still reads 1, so software cannot tell release 1.4 from releases 1.1 to
 1.3. doc/eco2.png shows the cells of the change. Releases 1.0 to 1.3 and the 1.5 GHz grade still
-rebuild byte for byte, and the grade does not carry the fix.
+rebuild byte for byte, and the grade does not carry the fix. Release 1.4 is commit 905354b (tag
+v1.4). From a clean checkout of it with an empty home folder, `make signoff LEVELS=mle_eco2` ended
+SIGNOFF PASS with every recorded figure equal and every project check and bad input passed, and
+`.ci/run` ended "39 passed, 0 failed" (runs/signoff_13.rst).
 
 | Target of release 1.4 | Limit | Result | Source |
 |---|---|---|---|
-| Function | BUSY or OUTPUT_BUSY from job to last result beat; every other rule as release 1.1 | status_handoff and the other 14 runs pass on the RTL and the final netlist; three 63-step batches exact | runs/signoff_12.rst, `make eco2_full_loop` |
+| Function | BUSY or OUTPUT_BUSY from job to last result beat; every other rule as release 1.1 | status_handoff and the other 10 runs pass on the RTL and on the synthesized and final netlists; three 63-step batches exact | runs/signoff_12.rst, `make eco2_full_loop` |
 | Test of the fix | fails without it | status_handoff: 4 reads without a busy bit on release 1.3's RTL | `make bad_eco2_handoff`, runs/eco2_1.rst |
 | Metal only | no cell added, moved or removed; base layers, pins, outline and clock tree of release 1.3 | 0 changes each; 0 cells added; 26 nets rerouted (goal 40) | runs/signoff_12.rst |
 | Equivalence | final netlist proved equal to the patched RTL | proved | `make eco2_equiv` |
@@ -248,6 +251,10 @@ to a copy in build/eco2/src, synthesizes it for the equivalence and sign-off, wi
 eco2/changes.tcl names into release 1.3's final database with eco2/layout.tcl, and runs the final
 stage; `make eco2_picture` draws doc/eco2.png.
 
+From a clean checkout of commit 905354b (release 1.4) with an empty home folder, `make signoff
+LEVELS=mle_eco2` took 104 minutes and `.ci/run` 95 minutes side by side; the sign-off ended SIGNOFF
+PASS with every recorded figure equal, CI ended "39 passed, 0 failed", and the five final DEFs were
+byte-identical to the working tree's (runs/signoff_13.rst).
 From a clean checkout of commit 5033ff0 (release 1.3) with an empty home folder, `.ci/run` ended
 "33 passed, 0 failed" in 39 minutes, and `make signoff LEVELS=mle_spare` took 55 minutes and
 ended with SIGNOFF PASS for mle_spare and every check and bad input of release 1.3 passed; the four
