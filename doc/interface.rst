@@ -364,15 +364,15 @@ The first beat of a packet is not taken until the packet before it has ended and
 accept this one. A points packet waits while four jobs are queued, and a coefficient packet waits as
 described under Rejected packets. A points packet may start while the points of the next batch
 still wait for their batch to start. The block then takes its first element and two more beats and
-holds ``s_axis_tready`` low until that batch has started. A packet that ends within those beats
-becomes a job and is counted once that batch has started, and the next packet waits at its first
-beat until then. ``s_axis_tready`` can also be low at any other beat.
+holds ``s_axis_tready`` low until that batch has started. A packet of 3 to 5 beats, which ends
+within those beats, becomes a job and is counted once that batch has started, and the next packet
+waits at its first beat until then. ``s_axis_tready`` can also be low at any other beat.
 
 ``m_axis_tvalid``, once high, stays high with stable data until the beat is handshaken. The output
 sends at most one beat every second cycle. The last beat of a computed batch's results is handshaken
-at least 756 cycles after its first, and that of a rejected batch at least 286 cycles after. If
-``m_axis_tready`` stays low, the block finishes its running batch, keeps the results, and stops
-before it would overwrite them, and the input eventually stops accepting. No result is lost or
+at least 756 cycles after its first beat is offered, and that of a rejected batch at least 286
+cycles after. If ``m_axis_tready`` stays low, the block finishes its running batch, keeps the
+results, and stops before it would overwrite them, and the input eventually stops accepting. No result is lost or
 reordered by backpressure. There is no bound on the time from a points packet to its results other
 than the throughput above.
 

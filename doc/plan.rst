@@ -442,8 +442,8 @@ distributed level. It drops as soon as the reset asserts and rises only after th
 has left reset.
 
 The core reset state reaches the ``axil_clk`` domain only through one ``clk`` register
-(``core_reset_q`` in ``mle_status``), which samples ``rst_n`` and which the register slave reads
-directly. STATUS.CORE_RESET, the refusal of CMD writes and the clearing of the command
+(``core_reset_q`` in ``mle_status``), which samples the distributed core reset level and which the
+register slave reads directly. STATUS.CORE_RESET, the refusal of CMD writes and the clearing of the command
 toggle all use that one register and cannot disagree. The command toggle in the ``axil_clk`` domain
 flips on every accepted CLEAR_ERRORS, and from release 1.1 a second toggle beside it on every
 accepted CLEAR_BATCHES, with the same reset and the same copy in the core (eco1.rst). Each toggle is
